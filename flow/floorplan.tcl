@@ -7,8 +7,11 @@ set slots {
   spec_bank_b {{B N2} {B S2} {C N2} {C S2}}
   ola_bank_   {{D N2} {D N1} {D S1} {D S2}}
 }
-set west_zone 400.0
-set column_gap 60.0
+# The front end needs about 960,000 um2 of core at 60% density once repaired. Column A's band and
+# free slot give half of that, and the west zone the rest. The output stage needs only a narrow
+# east zone, so the columns share what is left as gaps, which carry the crossbar and read registers.
+set west_zone 560.0
+set east_zone 120.0
 set channel 45.0
 set row 3.78
 set site 0.48
@@ -37,13 +40,14 @@ dict set row_y S2 $core_bottom
 dict set row_y S1 [snap [expr {$core_bottom + $height + $channel}] $core_bottom $row]
 dict set row_y N2 [snap [expr {$core_top - $height}] $core_bottom $row]
 dict set row_y N1 [snap [expr {[dict get $row_y N2] - $channel - $height}] $core_bottom $row]
+set column_gap [expr {($core_right - $core_left - $west_zone - $east_zone - 4 * $width) / 3}]
+if {$column_gap < 60.0} {
+  utl::error FLW 901 "The gaps between macro columns are [format %.1f $column_gap] um, under 60 um."
+}
 set x [snap [expr {$core_left + $west_zone}] $core_left $site]
 foreach column {A B C D} {
   dict set column_x $column $x
   set x [snap [expr {$x + $width + $column_gap}] $core_left $site]
-}
-if {$x - $column_gap > $core_right} {
-  utl::error FLW 901 "The macro columns end at [expr {$x - $column_gap}] um, beyond the core."
 }
 
 set placed 0
@@ -65,8 +69,7 @@ dict for {name y} $row_y { puts [format "  row %s at y = %.2f um" $name $y] }
 
 # front end
 # The trackers, notches, ring node, configuration registers, TAP and input stage need more than the
-# west zone, so their registers are held to the west zone, column A's central band and its free
-# south slot, at the planned density. The rest of their logic follows its registers.
+# west zone, so they are held to the west zone, column A's central band and its free south slot.
 lassign $::env(MACRO_HALO) halo_x halo_y
 set column_a [dict get $column_x A]
 set band_bottom [expr {[dict get $row_y S1] + $height + $halo_y}]
@@ -80,26 +83,54 @@ odb::dbBox_create $front_end [expr {round(($column_a - $halo_x) * $dbu)}] [expr 
 odb::dbBox_create $front_end [expr {round(($column_a - $halo_x) * $dbu)}] [$core yMin] \
   [expr {round(($column_a + $width + $halo_x) * $dbu)}] \
   [expr {round(([dict get $row_y S1] - $halo_y) * $dbu)}]
-set group [odb::dbGroup_create $front_end front_end]
-set members 0
-foreach inst [$block getInsts] {
-  set name [string map {\\ {}} [$inst getName]]
-  if {[regexp {^(u_input|gen_tracker\[[0-9]+\]\.u_tracker|u_notch_[01]|u_ring|u_config|u_tap)\.} $name]} {
-    $group addInst $inst
-    incr members
+
+# Global placement keeps every other cell out of a region, and only registers keep their unit's
+# name after synthesis, so each group also takes the logic that feeds its registers, traced back
+# to the nearest register, macro or clock gate.
+proc add_with_logic {group pattern} {
+  set block [ord::get_db_block]
+  set queue {}
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [string map {\\ {}} [$inst getName]]]} {
+      $group addInst $inst
+      lappend queue $inst
+    }
   }
+  set registers [llength $queue]
+  set logic 0
+  while {[llength $queue]} {
+    set inst [lindex $queue end]
+    set queue [lreplace $queue end end]
+    foreach pin [$inst getITerms] {
+      if {![$pin isInputSignal]} continue
+      if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && [[$pin getMTerm] getName] ne "D"} continue
+      set net [$pin getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set source [$driver getInst]
+      set master [$source getMaster]
+      if {[$master isBlock] || [$source getGroup] ne "NULL"} continue
+      if {[regexp {^sg13g2_(s?df|dl|s?lgcp)} [$master getName]]} continue
+      $group addInst $source
+      lappend queue $source
+      incr logic
+    }
+  }
+  puts "Group [$group getName]: $registers named cells and $logic cells of their input logic."
 }
-puts "Region front_end holds $members registers and cells."
+
+add_with_logic [odb::dbGroup_create $front_end front_end] \
+  {^(u_input|gen_tracker\[[0-9]+\]\.u_tracker|u_notch_[01]|u_ring|u_ring_crossing|u_config|u_tap)\.}
 
 # BIST controller
-# It sits in the central band between columns B and C, so that its broadcast reaches both ends of
-# the strip through the same number of relay stages.
+# It sits in the middle of the central band between columns B and C, so that its broadcast reaches
+# both ends of the strip through the same number of relay stages. The box is kept small, since no
+# other cell may enter it.
 set middle [expr {([dict get $column_x B] + $width + [dict get $column_x C]) / 2}]
+set centre [expr {($band_bottom + $band_top) / 2}]
 set bist [odb::dbRegion_create $block bist]
 $bist setRegionType INCLUSIVE
-odb::dbBox_create $bist [expr {round(($middle - 100.0) * $dbu)}] [expr {round($band_bottom * $dbu)}] \
-  [expr {round(($middle + 100.0) * $dbu)}] [expr {round($band_top * $dbu)}]
-set group [odb::dbGroup_create $bist bist]
-foreach inst [$block getInsts] {
-  if {[string match u_mbist.* [$inst getName]]} { $group addInst $inst }
-}
+odb::dbBox_create $bist [expr {round(($middle - 50.0) * $dbu)}] [expr {round(($centre - 50.0) * $dbu)}] \
+  [expr {round(($middle + 50.0) * $dbu)}] [expr {round(($centre + 50.0) * $dbu)}]
+add_with_logic [odb::dbGroup_create $bist bist] {^u_mbist\.}

@@ -55,6 +55,7 @@ module chirp_tracker (
   reg [31:0] product_carry_0;
   reg [31:0] product_sum_1;
   reg [31:0] product_carry_1;
+  reg        product_shifted;
   reg [15:0] low_total;
   reg        low_carry;
   reg [15:0] high_sum;
@@ -68,9 +69,18 @@ module chirp_tracker (
   reg [11:0] amplitude_increment;
   reg [4:0]  shift;
 
+  // multiplier operands, registered a cycle ahead of the tree
+  reg [15:0] multiplicand_0;
+  reg [5:0]  single_0;
+  reg [5:0]  double_0;
+  reg [5:0]  negative_0;
+  reg [17:0] integrator_base;
+  reg [15:0] multiplicand_1;
+  reg [5:0]  single_1;
+  reg [5:0]  double_1;
+  reg [5:0]  negative_1;
+
   // one-hot operand selects, decoded a cycle ahead
-  reg integrate_i;
-  reg integrate_q;
   reg gain_chirp;
   reg gain_amplitude;
   reg gain_frequency;
@@ -101,37 +111,106 @@ module chirp_tracker (
   wire [11:0] cleaned_q       = residual_q_fits ? difference_q[11:0] : {difference_q[12], {11{~difference_q[12]}}};
   wire        subtract        = enable & active;
 
-  // sample operands, scaled by 2 so that the rounding bit lands on 2^11
-  wire [15:0] residual_i = {{3{out_i[11]}}, out_i, 1'b0};
-  wire [15:0] residual_q = {{3{out_q[11]}}, out_q, 1'b0};
-  wire [15:0] scale      = {4'd0, amplitude_state, 1'b0};
+  // next state of the operand sources
+  wire [5:1]  step_next            = hold ? 5'd0 : {step[4:1], run};
+  wire [11:0] out_i_next           = hold ? 12'd0 : (in_valid ? (subtract ? cleaned_i : in_i) : out_i);
+  wire [11:0] out_q_next           = hold ? 12'd0 : (in_valid ? (subtract ? cleaned_q : in_q) : out_q);
+  wire [10:0] amplitude_state_next;
+  wire [17:0] sum_i_next;
+  wire [17:0] sum_q_next;
+  wire [10:0] cosine_next;
+  wire [10:0] sine_next;
+  wire        cosine_negative_next;
+  wire        sine_negative_next;
+  wire [15:0] error_i_next;
+  wire [15:0] error_q_next;
 
-  // gain operands, the error split into bytes across the two multipliers
+  // operand selects of the next cycle
+  wire integrate_i_next    = run & ~first;
+  wire integrate_q_next    = step[1] & ~first;
+  wire gain_chirp_next     = step[5] & last;
+  wire gain_amplitude_next = step[3] & first;
+  wire gain_frequency_next = step[4] & first;
+  wire gain_phase_next     = step[5] & first;
+  wire gain_any_next       = gain_chirp_next | gain_amplitude_next | gain_frequency_next | gain_phase_next;
+
+  // sample operands, scaled by 2 so that the rounding bit lands on 2^11
+  wire [15:0] residual_i = {{3{out_i_next[11]}}, out_i_next, 1'b0};
+  wire [15:0] residual_q = {{3{out_q_next[11]}}, out_q_next, 1'b0};
+  wire [15:0] scale      = {4'd0, amplitude_state_next, 1'b0};
+
+  // the error split into bytes across the two multipliers
+  wire [15:0] error = gain_amplitude_next ? error_i_next : error_q_next;
+
+  // multiplier 0: dechirp cosine terms, in-phase replica, low error byte
+  wire [15:0] multiplicand_0_next = ({16{step_next[1]}} & residual_i)
+                                  | ({16{step_next[2]}} & residual_q)
+                                  | ({16{step_next[3]}} & scale);
+  wire [11:0] multiplier_0_next   = gain_any_next ? {4'd0, error[7:0]} : {1'b0, cosine_next};
+  wire        negate_0_next       = ~gain_any_next & cosine_negative_next;
+
+  // multiplier 1: dechirp sine terms, quadrature replica, high error byte
+  wire [15:0] multiplicand_1_next = ({16{step_next[1]}} & residual_q)
+                                  | ({16{step_next[2]}} & residual_i)
+                                  | ({16{step_next[3]}} & scale);
+  wire [11:0] multiplier_1_next   = gain_any_next ? {{4{error[15]}}, error[15:8]} : {1'b0, sine_next};
+  wire        negate_1_next       = ~gain_any_next & (sine_negative_next ^ step_next[2]);
+
+  // radix-4 digits of both multipliers, as {negative, double, single}
+  function [17:0] recode;
+    input [11:0] multiplier;
+    input        negate;
+    reg   [12:0] bits;
+    integer      digit;
+    begin
+      bits = {multiplier, 1'b0};
+      for (digit = 0; digit < 6; digit = digit + 1) begin
+        recode[digit]      = bits[2*digit+1] ^ bits[2*digit];
+        recode[6 + digit]  = (bits[2*digit+2] & ~bits[2*digit+1] & ~bits[2*digit])
+                           | (~bits[2*digit+2] & bits[2*digit+1] & bits[2*digit]);
+        recode[12 + digit] = bits[2*digit+2] ^ negate;
+      end
+    end
+  endfunction
+
+  wire [17:0] digits_0 = recode(multiplier_0_next, negate_0_next);
+  wire [17:0] digits_1 = recode(multiplier_1_next, negate_1_next);
+
+  // integrator base, cleared on the first sample after a dump
+  wire [17:0] integrator_base_next = ({18{integrate_i_next}} & sum_i_next) | ({18{integrate_q_next}} & sum_q_next);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      multiplicand_0  <= 16'd0;
+      single_0        <= 6'd0;
+      double_0        <= 6'd0;
+      negative_0      <= 6'd0;
+      multiplicand_1  <= 16'd0;
+      single_1        <= 6'd0;
+      double_1        <= 6'd0;
+      negative_1      <= 6'd0;
+      integrator_base <= 18'd0;
+    end else begin
+      multiplicand_0  <= multiplicand_0_next;
+      single_0        <= digits_0[5:0];
+      double_0        <= digits_0[11:6];
+      negative_0      <= digits_0[17:12];
+      multiplicand_1  <= multiplicand_1_next;
+      single_1        <= digits_1[5:0];
+      double_1        <= digits_1[11:6];
+      negative_1      <= digits_1[17:12];
+      integrator_base <= integrator_base_next;
+    end
+  end
+
+  // The gains are read from the ports in the cycle of their product, because the values
+  // committed at a dump only appear after that edge.
   wire [15:0] gain = ({16{gain_chirp}} & chirp_gain)
                    | ({16{gain_amplitude}} & amplitude_gain)
                    | ({16{gain_frequency}} & frequency_gain)
                    | ({16{gain_phase}} & phase_gain);
-  wire [15:0] error = gain_amplitude ? error_i : error_q;
 
-  // integrator base, cleared on the first sample after a dump
-  wire [17:0] integrator_base = ({18{integrate_i}} & sum_i) | ({18{integrate_q}} & sum_q);
-  wire [31:0] integrator_row  = {{2{integrator_base[17]}}, integrator_base, 12'd0};
-
-  // multiplier 0: dechirp cosine terms, in-phase replica, low error byte
-  wire [15:0] multiplicand_0 = ({16{gain_any}} & gain)
-                             | ({16{step[1]}} & residual_i)
-                             | ({16{step[2]}} & residual_q)
-                             | ({16{step[3]}} & scale);
-  wire [11:0] multiplier_0   = gain_any ? {4'd0, error[7:0]} : {1'b0, cosine};
-  wire        negate_0       = ~gain_any & cosine_negative;
-
-  // multiplier 1: dechirp sine terms, quadrature replica, high error byte
-  wire [15:0] multiplicand_1 = ({16{gain_any}} & gain)
-                             | ({16{step[1]}} & residual_q)
-                             | ({16{step[2]}} & residual_i)
-                             | ({16{step[3]}} & scale);
-  wire [11:0] multiplier_1   = gain_any ? {{4{error[15]}}, error[15:8]} : {1'b0, sine};
-  wire        negate_1       = ~gain_any & (sine_negative ^ step[2]);
+  wire [31:0] integrator_row = {{2{integrator_base[17]}}, integrator_base, 12'd0};
 
   wire [31:0] tree_sum_0;
   wire [31:0] tree_carry_0;
@@ -141,9 +220,10 @@ module chirp_tracker (
   tracker_multiplier #(
     .WIDTH (32)
   ) u_multiplier_0 (
-    .multiplicand (multiplicand_0),
-    .multiplier   (multiplier_0),
-    .negate       (negate_0),
+    .multiplicand (multiplicand_0 | gain),
+    .single       (single_0),
+    .double       (double_0),
+    .negative     (negative_0),
     .round        (~gain_any),
     .addend       (integrator_row),
     .sum          (tree_sum_0),
@@ -153,9 +233,10 @@ module chirp_tracker (
   tracker_multiplier #(
     .WIDTH (32)
   ) u_multiplier_1 (
-    .multiplicand (multiplicand_1),
-    .multiplier   (multiplier_1),
-    .negate       (negate_1),
+    .multiplicand (multiplicand_1 | gain),
+    .single       (single_1),
+    .double       (double_1),
+    .negative     (negative_1),
     .round        (step[3]),
     .addend       (32'd0),
     .sum          (tree_sum_1),
@@ -163,8 +244,8 @@ module chirp_tracker (
   );
 
   // the high error byte weighs 2^8
-  wire [31:0] row_sum_1   = gain_any ? {tree_sum_1[23:0], 8'd0} : tree_sum_1;
-  wire [31:0] row_carry_1 = gain_any ? {tree_carry_1[23:0], 8'd0} : tree_carry_1;
+  wire [31:0] row_sum_1   = product_shifted ? {product_sum_1[23:0], 8'd0} : product_sum_1;
+  wire [31:0] row_carry_1 = product_shifted ? {product_carry_1[23:0], 8'd0} : product_carry_1;
 
   // product resolution, low half then high half
   wire [31:0] inner_sum;
@@ -172,8 +253,8 @@ module chirp_tracker (
   wire [31:0] outer_sum;
   wire [31:0] outer_carry;
 
-  carry_save_adder #(.WIDTH(32)) u_inner (.a(product_sum_0), .b(product_carry_0), .c(product_sum_1), .sum(inner_sum), .carry(inner_carry));
-  carry_save_adder #(.WIDTH(32)) u_outer (.a(inner_sum), .b(inner_carry), .c(product_carry_1), .sum(outer_sum), .carry(outer_carry));
+  carry_save_adder #(.WIDTH(32)) u_inner (.a(product_sum_0), .b(product_carry_0), .c(row_sum_1), .sum(inner_sum), .carry(inner_carry));
+  carry_save_adder #(.WIDTH(32)) u_outer (.a(inner_sum), .b(inner_carry), .c(row_carry_1), .sum(outer_sum), .carry(outer_carry));
 
   wire [16:0] low_next   = {1'b0, outer_sum[15:0]} + {1'b0, outer_carry[15:0]};
   wire [15:0] high_next  = high_sum + high_carry + {15'd0, low_carry};
@@ -197,8 +278,8 @@ module chirp_tracker (
     .WIDTH (24),
     .BLOCK (12)
   ) u_replica_q (
-    .a   (product_sum_1[23:0]),
-    .b   (product_carry_1[23:0]),
+    .a   (row_sum_1[23:0]),
+    .b   (row_carry_1[23:0]),
     .sum (replica_total_q)
   );
 
@@ -214,6 +295,9 @@ module chirp_tracker (
   wire        sum_q_fits     = (sum_q[17:15] == 3'b000) | (sum_q[17:15] == 3'b111);
   wire [15:0] saturated_i    = sum_i_fits ? sum_i[15:0] : {sum_i[17], {15{~sum_i[17]}}};
   wire [15:0] saturated_q    = sum_q_fits ? sum_q[15:0] : {sum_q[17], {15{~sum_q[17]}}};
+
+  assign error_i_next = dump ? saturated_i : error_i;
+  assign error_q_next = dump ? saturated_q : error_q;
 
   // propagation and correction, one adder for each register
   wire [31:0] phase_operand     = correct ? phase_increment : frequency_state;
@@ -254,6 +338,8 @@ module chirp_tracker (
   wire        propagate      = run | correct;
   wire        follow         = restart | (~active & ~run);
 
+  assign amplitude_state_next = restart ? 11'd0 : (correct ? amplitude_next : amplitude_state);
+
   // replica table, both quarter-wave entries of an offset in one read
   wire [1:0]  quadrant   = phase_state[31:30];
   wire [7:0]  offset     = phase_state[29:22];
@@ -277,18 +363,14 @@ module chirp_tracker (
       out_q     <= 12'd0;
       step      <= 5'd0;
       active    <= 1'b0;
-    end else if (hold) begin
-      out_valid <= 1'b0;
-      out_i     <= 12'd0;
-      out_q     <= 12'd0;
-      step      <= 5'd0;
-      active    <= 1'b0;
     end else begin
-      out_valid <= in_valid;
-      step      <= {step[4:1], run};
-      if (in_valid) begin
-        out_i  <= subtract ? cleaned_i : in_i;
-        out_q  <= subtract ? cleaned_q : in_q;
+      out_valid <= in_valid & ~hold;
+      out_i     <= out_i_next;
+      out_q     <= out_q_next;
+      step      <= step_next;
+      if (hold) begin
+        active <= 1'b0;
+      end else if (in_valid) begin
         active <= enable;
       end
     end
@@ -299,8 +381,6 @@ module chirp_tracker (
   // takes two cycles and the shift one more, so every increment is ready before its correction.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      integrate_i    <= 1'b0;
-      integrate_q    <= 1'b0;
       gain_chirp     <= 1'b0;
       gain_amplitude <= 1'b0;
       gain_frequency <= 1'b0;
@@ -311,13 +391,11 @@ module chirp_tracker (
       load_frequency <= 1'b0;
       load_phase     <= 1'b0;
     end else begin
-      integrate_i    <= run & ~first;
-      integrate_q    <= step[1] & ~first;
-      gain_chirp     <= step[5] & last;
-      gain_amplitude <= step[3] & first;
-      gain_frequency <= step[4] & first;
-      gain_phase     <= step[5] & first;
-      gain_any       <= (step[5] & last) | ((step[3] | step[4] | step[5]) & first);
+      gain_chirp     <= gain_chirp_next;
+      gain_amplitude <= gain_amplitude_next;
+      gain_frequency <= gain_frequency_next;
+      gain_phase     <= gain_phase_next;
+      gain_any       <= gain_any_next;
       load_chirp     <= step[2] & first;
       load_amplitude <= run & second;
       load_frequency <= step[1] & second;
@@ -346,6 +424,7 @@ module chirp_tracker (
       product_carry_0 <= 32'd0;
       product_sum_1   <= 32'd0;
       product_carry_1 <= 32'd0;
+      product_shifted <= 1'b0;
       low_total       <= 16'd0;
       low_carry       <= 1'b0;
       high_sum        <= 16'd0;
@@ -354,8 +433,9 @@ module chirp_tracker (
     end else begin
       product_sum_0   <= tree_sum_0;
       product_carry_0 <= tree_carry_0;
-      product_sum_1   <= row_sum_1;
-      product_carry_1 <= row_carry_1;
+      product_sum_1   <= tree_sum_1;
+      product_carry_1 <= tree_carry_1;
+      product_shifted <= gain_any;
       low_total       <= low_next[15:0];
       low_carry       <= low_next[16];
       high_sum        <= outer_sum[31:16];
@@ -374,10 +454,8 @@ module chirp_tracker (
       chirp_increment     <= 32'd0;
       amplitude_increment <= 12'd0;
     end else begin
-      if (dump) begin
-        error_i <= saturated_i;
-        error_q <= saturated_q;
-      end
+      error_i <= error_i_next;
+      error_q <= error_q_next;
       if (load_chirp) begin
         chirp_increment <= scaled;
       end
@@ -425,36 +503,38 @@ module chirp_tracker (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       amplitude_state <= 11'd0;
-    end else if (restart) begin
-      amplitude_state <= 11'd0;
-    end else if (correct) begin
-      amplitude_state <= amplitude_next;
+    end else begin
+      amplitude_state <= amplitude_state_next;
     end
   end
 
-  // integrate and dump
+  // integrate
+  assign sum_i_next = restart ? 18'd0 : (step[3] ? integrated : sum_i);
+  assign sum_q_next = restart ? 18'd0 : (step[4] ? integrated : sum_q);
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum_i   <= 18'd0;
-      sum_q   <= 18'd0;
+      sum_i <= 18'd0;
+      sum_q <= 18'd0;
+    end else begin
+      sum_i <= sum_i_next;
+      sum_q <= sum_q_next;
+    end
+  end
+
+  // dump
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       count   <= 5'd0;
       dump    <= 1'b0;
       pending <= 1'b0;
       correct <= 1'b0;
     end else if (restart) begin
-      sum_i   <= 18'd0;
-      sum_q   <= 18'd0;
       count   <= 5'd0;
       dump    <= 1'b0;
       pending <= 1'b0;
       correct <= 1'b0;
     end else begin
-      if (step[3]) begin
-        sum_i <= integrated;
-      end
-      if (step[4]) begin
-        sum_q <= integrated;
-      end
       if (step[5]) begin
         count <= count + 5'd1;
       end
@@ -469,22 +549,25 @@ module chirp_tracker (
   end
 
   // replica point, looked up once the correction has landed
+  wire [10:0] cosine_lookup = quadrant[0] ? pair_low : pair_high;
+  wire [10:0] sine_lookup   = quadrant[0] ? pair_high : pair_low;
+
+  assign cosine_next          = follow ? COSINE_AT_ZERO : (step[2] ? cosine_lookup : cosine);
+  assign sine_next            = follow ? SINE_AT_ZERO : (step[2] ? sine_lookup : sine);
+  assign cosine_negative_next = ~follow & (step[2] ? quadrant[1] ^ quadrant[0] : cosine_negative);
+  assign sine_negative_next   = ~follow & (step[2] ? quadrant[1] : sine_negative);
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cosine          <= 11'd0;
       sine            <= 11'd0;
       cosine_negative <= 1'b0;
       sine_negative   <= 1'b0;
-    end else if (follow) begin
-      cosine          <= COSINE_AT_ZERO;
-      sine            <= SINE_AT_ZERO;
-      cosine_negative <= 1'b0;
-      sine_negative   <= 1'b0;
-    end else if (step[2]) begin
-      cosine          <= quadrant[0] ? pair_low : pair_high;
-      sine            <= quadrant[0] ? pair_high : pair_low;
-      cosine_negative <= quadrant[1] ^ quadrant[0];
-      sine_negative   <= quadrant[1];
+    end else begin
+      cosine          <= cosine_next;
+      sine            <= sine_next;
+      cosine_negative <= cosine_negative_next;
+      sine_negative   <= sine_negative_next;
     end
   end
 

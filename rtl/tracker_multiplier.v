@@ -2,51 +2,42 @@ module tracker_multiplier #(
   parameter WIDTH = 32
 ) (
   input  wire [15:0]      multiplicand,
-  input  wire [11:0]      multiplier,
-  input  wire             negate,
+  input  wire [5:0]       single,
+  input  wire [5:0]       double,
+  input  wire [5:0]       negative,
   input  wire             round,
   input  wire [WIDTH-1:0] addend,
   output wire [WIDTH-1:0] sum,
   output wire [WIDTH-1:0] carry
 );
 
-  // sum + carry = (negate ? -1 : 1) * multiplicand * multiplier + round * 2^11 + addend, modulo 2^WIDTH
+  // sum + carry = multiplicand * (sum of the signed radix-4 digits) + round * 2^11 + addend, modulo 2^WIDTH
   localparam        DIGITS      = 6;
   localparam [63:0] SIGN_OFFSET = 64'd0 - (64'd1365 << 16);
 
   wire [16:0]      single_multiple;
   wire [16:0]      double_multiple;
-  wire [12:0]      recoded;
   wire [WIDTH-1:0] row [0:DIGITS];
   wire [11:0]      negatives;
 
   assign single_multiple = {multiplicand[15], multiplicand};
   assign double_multiple = {multiplicand, 1'b0};
-  assign recoded         = {multiplier, 1'b0};
 
   // radix-4 partial products
   genvar k;
   generate
     for (k = 0; k < DIGITS; k = k + 1) begin : gen_digit
-      wire [2:0]  bits;
-      wire        single;
-      wire        double;
-      wire        negative;
       wire [16:0] magnitude;
       wire [16:0] partial;
       wire [31:0] aligned;
 
-      assign bits      = recoded[2*k +: 3];
-      assign single    = bits[1] ^ bits[0];
-      assign double    = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
-      assign negative  = bits[2] ^ negate;
-      assign magnitude = ({17{single}} & single_multiple) | ({17{double}} & double_multiple);
-      assign partial   = magnitude ^ {17{negative}};
+      assign magnitude = ({17{single[k]}} & single_multiple) | ({17{double[k]}} & double_multiple);
+      assign partial   = magnitude ^ {17{negative[k]}};
 
       // sign bit inverted, its weight moves into the offset row
       assign aligned            = {15'd0, ~partial[16], partial[15:0]} << (2 * k);
       assign row[k]             = aligned[WIDTH-1:0];
-      assign negatives[2*k]     = negative;
+      assign negatives[2*k]     = negative[k];
       assign negatives[2*k+1]   = 1'b0;
     end
   endgenerate

@@ -27,7 +27,19 @@ for kind, *values in rows[1:]:
     else:
         area[min(bottom, height - 1)][min(left, width - 1)] += (x1 - x0) * (y1 - y0)
 
-# density per pixel as a grey level, macros in green, north at the top
+# density over bins of about 20 um as a grey level (white is full), macros in green, north at the top
+step = max(1, round(20.0 * scale))
+bins = {}
+for y in range(height):
+    for x in range(width):
+        key = (y // step, x // step)
+        bins[key] = bins.get(key, 0.0) + area[y][x]
+free = {}
+for y in range(height):
+    for x in range(width):
+        if not macro[y][x]:
+            key = (y // step, x // step)
+            free[key] = free.get(key, 0) + 1
 pixel = 1.0 / (scale * scale)
 lines = []
 for y in range(height - 1, -1, -1):
@@ -36,7 +48,8 @@ for y in range(height - 1, -1, -1):
         if macro[y][x]:
             line += bytes((120, 200, 90))
         else:
-            level = min(255, int(255 * area[y][x] / pixel))
+            key = (y // step, x // step)
+            level = min(255, int(255 * bins[key] / (free[key] * pixel)))
             line += bytes((level, level, level))
     lines.append(bytes(line))
 
