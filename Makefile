@@ -18,7 +18,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) SDC_FILE=$(FLOW_SDC) RTL_DIR=$(RTL_DIR) TRACKERS=$(TRACKERS) \
 	SRAM_LIB_DIR=$(VIEWS)
 
-.PHONY: ci synth floorplan place place-timing place-report place-picture early check-floorplan check-chains chains scan-shift clean
+.PHONY: ci synth floorplan place place-timing place-report place-picture early check-floorplan check-chains chains scan-shift clean \
+	final final-report signoff own-checks reset-four-state check-layout bist-power
 
 ci:
 	python3 -m unittest discover -s model
@@ -29,7 +30,7 @@ ci:
 
 # The flow times the functional clocks and the ports, and leaves the scan controls free, so that
 # shift paths get hold repair too. The test modes hold them by case analysis at sign-off.
-$(FLOW_SDC): constraints/clocks.sdc constraints/interface.sdc
+$(FLOW_SDC): constraints/clocks.sdc constraints/interface.sdc constraints/flow.sdc
 	mkdir -p $(WORK)
 	cat $^ > $@
 
@@ -107,3 +108,36 @@ chains:
 
 scan-shift: chains
 	scripts/scan_shift.sh $(SCAN_DATABASE) $(CHAINS) $(WORK)/scan_shift
+
+# clock tree, routing and finishing
+FINAL := $(RESULTS)/6_final.odb
+
+final: place-timing
+	$(ORFS) finish
+	$(MAKE) --no-print-directory final-report
+
+# clock lead, skew, clock-pin slew and hold cells of the final layout, one corner a session
+final-report: $(foreach corner,slow fast typ,$(REPORTS)/6_clock_$(corner).txt)
+
+$(REPORTS)/6_clock_%.txt: $(FINAL)
+	DATABASE=$< CORNER=$* VIEWS=$(VIEWS) openroad -no_splash -exit scripts/clock_report.tcl > $@.partial
+	mv $@.partial $@
+
+# sign-off: the command, then the project's own checks on the final layout and netlist
+signoff: final
+	signoff run $(SIGNOFF_CONFIG); status=$$?; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+own-checks: check-layout reset-four-state bist-power
+	$(MAKE) --no-print-directory check-floorplan PLACED=$(FINAL)
+	$(MAKE) --no-print-directory check-chains scan-shift SCAN_DATABASE=$(FINAL)
+
+check-layout:
+	DATABASE=$(FINAL) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) openroad -no_splash -exit scripts/check_layout.tcl
+
+reset-four-state:
+	scripts/reset_four_state.sh $(WORK)/reset_four_state $(FINAL)
+
+bist-power:
+	scripts/bist_power.sh $(FINAL) $(WORK)/bist_power

@@ -57,7 +57,7 @@ For each input sample ``x`` (s12 I and Q), with ``(c, s)`` the table's cosine an
 2. Residual: ``e_i = sat_12(x_i - r_i)``, ``e_q = sat_12(x_q - r_q)``. The residual is the tracker's output.
 3. Dechirp: ``z_i = rnd_11(e_i * c + e_q * s)``, ``z_q = rnd_11(e_q * c - e_i * s)``.
 4. Integrate: ``sum_i += z_i``, ``sum_q += z_q``.
-5. Propagate: ``phase = wrap_32(phase + frequency)``, ``frequency = wrap_32(frequency + chirp)``. This is one cycle of the hardware and uses one adder for each register.
+5. Propagate: ``phase = wrap_32(phase + frequency)``, ``frequency = wrap_32(frequency + chirp)``. This is one cycle of the hardware. Each register has one adder for this step and one for the correction below, and the sum is selected at the register, so that the correction cycle's select does not lie ahead of an adder.
 6. Dump: when ``count`` is 31, ``(D_i, D_q) = (sum_i, sum_q)``, both sums clear and a correction is scheduled. ``count`` increments modulo 32.
 
 Correction
@@ -250,7 +250,7 @@ Floorplan
 
 The block is a strip with a 5:1 outline at 52% utilization, counting standard cells and macros over the core. Until RTL freeze the outline is derived in ``flow/outline.tcl`` from the synthesized area: every flip-flop is counted at the size of its scan twin, the logic is grown by 1.18 for the clock tree and repair, the macros (15 x 50,489 um2) are added, and the sum is divided by 0.52. For run ``trial1`` this gives a die of 4,290.30 by 858.06 um.
 
-The SRAMs stand with their 784 um side along the length, in four rows and four columns. Rows N2 and S2 lie along the north and south edges of the core and rows N1 and S1 inside them, with a 45 um channel between the two rows of each side for the outer SRAMs' read registers. The north rows are placed R0 and the south rows MX, so every pin edge faces the central band between N1 and S1. The columns start 400 um from the west edge of the core and are 60 um apart.
+The SRAMs stand with their 784 um side along the length, in four rows and four columns. Rows N2 and S2 lie along the north and south edges of the core and rows N1 and S1 inside them, with a 60 um channel between the two rows of each side for the outer SRAMs' read registers. The north rows are placed R0 and the south rows MX, so every pin edge faces the central band between N1 and S1. Column A starts 560 um from the west edge of the core, column D ends 120 um from the east edge, and the columns share the rest of the length as equal gaps (234 um at the derived outline of run ``fp2``). The gaps carry the crossbar between the FFT engine and the spectrum banks and the read registers of the outer rows.
 
 ======== ============================ ==========================================
 Column   Macros                       Logic in the central band
@@ -265,7 +265,7 @@ C        spec_bank_a2, a3 (N1, S1),   FFT engine, BIST controller between B and 
 D        ola_bank_0 to 3              frame sequencer, excision, overlap-add, output stage
 ======== ============================ ==========================================
 
-The platform's 40 um macro halo would fill the channels, so the floorplan sets its own: 10 um at the short sides and 5 um at the long sides. The front end needs more area than the west zone holds, so its registers are guided into the west zone, column A's central band and column A's free S2 slot during global placement. Pins are placed on the west and east edges only, in groups by interface.
+The platform's 40 um macro halo would fill the channels, so the floorplan sets its own: 10 um at the short sides and 5 um at the long sides. The front end needs about 960,000 um2 of core at 60% density once repaired, so it is held to the west zone, column A's central band and column A's free S2 slot during global placement. Global placement keeps every other cell out of a region, and only registers keep their unit's name after synthesis, so each placement group holds its unit's registers and the logic cone that feeds them, traced back to the nearest register, macro or clock gate. The BIST controller is held to a 100 by 100 um box in the middle of the central band between columns B and C. Pins are placed on the west and east edges only, in groups by interface.
 
 Power grid
 ----------

@@ -71,6 +71,7 @@ export ASYNCHRONOUS_INPUTS = *rst_n
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(JACKSNIPE_FLOW)/clock_tree.tcl
 export POST_CTS_TCL = $(JACKSNIPE_FLOW)/cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 

@@ -12,7 +12,7 @@ set slots {
 # east zone, so the columns share what is left as gaps, which carry the crossbar and read registers.
 set west_zone 560.0
 set east_zone 120.0
-set channel 45.0
+set channel 60.0
 set row 3.78
 set site 0.48
 
@@ -67,10 +67,11 @@ puts "Placed $placed macros."
 dict for {name x} $column_x { puts [format "  column %s at x = %.2f um" $name $x] }
 dict for {name y} $row_y { puts [format "  row %s at y = %.2f um" $name $y] }
 
+lassign $::env(MACRO_HALO) halo_x halo_y
+
 # front end
 # The trackers, notches, ring node, configuration registers, TAP and input stage need more than the
 # west zone, so they are held to the west zone, column A's central band and its free south slot.
-lassign $::env(MACRO_HALO) halo_x halo_y
 set column_a [dict get $column_x A]
 set band_bottom [expr {[dict get $row_y S1] + $height + $halo_y}]
 set band_top [expr {[dict get $row_y N1] - $halo_y}]

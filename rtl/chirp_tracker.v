@@ -299,30 +299,53 @@ module chirp_tracker (
   assign error_i_next = dump ? saturated_i : error_i;
   assign error_q_next = dump ? saturated_q : error_q;
 
-  // propagation and correction, one adder for each register
-  wire [31:0] phase_operand     = correct ? phase_increment : frequency_state;
-  wire [31:0] frequency_operand = correct ? frequency_increment : chirp_state;
-  wire [31:0] phase_next;
-  wire [31:0] frequency_next;
+  // propagation and correction
+  // Each register has an adder for its propagation step and one for its correction, and the
+  // correction cycle selects between the sums, so that the select does not lie ahead of an adder.
+  wire [31:0] phase_run_sum;
+  wire [31:0] phase_correct_sum;
+  wire [31:0] frequency_run_sum;
+  wire [31:0] frequency_correct_sum;
   wire [31:0] chirp_next;
 
   carry_select_adder #(
     .WIDTH (32),
     .BLOCK (4)
-  ) u_phase (
+  ) u_phase_run (
     .a   (phase_state),
-    .b   (phase_operand),
-    .sum (phase_next)
+    .b   (frequency_state),
+    .sum (phase_run_sum)
   );
 
   carry_select_adder #(
     .WIDTH (32),
     .BLOCK (4)
-  ) u_frequency (
-    .a   (frequency_state),
-    .b   (frequency_operand),
-    .sum (frequency_next)
+  ) u_phase_correct (
+    .a   (phase_state),
+    .b   (phase_increment),
+    .sum (phase_correct_sum)
   );
+
+  carry_select_adder #(
+    .WIDTH (32),
+    .BLOCK (4)
+  ) u_frequency_run (
+    .a   (frequency_state),
+    .b   (chirp_state),
+    .sum (frequency_run_sum)
+  );
+
+  carry_select_adder #(
+    .WIDTH (32),
+    .BLOCK (4)
+  ) u_frequency_correct (
+    .a   (frequency_state),
+    .b   (frequency_increment),
+    .sum (frequency_correct_sum)
+  );
+
+  wire [31:0] phase_next     = correct ? phase_correct_sum : phase_run_sum;
+  wire [31:0] frequency_next = correct ? frequency_correct_sum : frequency_run_sum;
 
   carry_select_adder #(
     .WIDTH (32),

@@ -23,17 +23,18 @@ module notch_section (
   localparam [29:0] PRODUCT_SIGNS = -(30'd5461 << 18) - (30'd1 << 25);
 
   reg  [9:0]  phase;
-  reg         negate_b;
   reg         active;
   reg         continuing;
   reg  [2:0]  pole;
   reg  [4:0]  step;
+  reg  [24:0] update_window;
   reg  [11:0] x_i;
   reg  [11:0] x_q;
   reg  [11:0] x_prev_i;
   reg  [11:0] x_prev_q;
   reg  [15:0] w_i;
   reg  [15:0] w_q;
+  reg  [12:0] feedback;
   reg  [6:0]  v_i_one;
   reg  [6:0]  v_i_two;
   reg  [6:0]  v_i_negative;
@@ -48,54 +49,38 @@ module notch_section (
   reg  [29:0] forward_carry_a;
   reg  [29:0] forward_sum_b;
   reg  [29:0] forward_carry_b;
-  reg  [11:0] y_i_raw;
-  reg  [11:0] y_q_raw;
-  reg         y_i_overflow;
-  reg         y_q_overflow;
-  reg         y_i_negative;
-  reg         y_q_negative;
-  reg  [24:0] gradient;
-  reg  [15:0] update_raw;
-  reg         update_overflow;
-  reg         update_negative;
-  reg  [15:0] operand_a_raw;
-  reg         operand_a_saturate;
-  reg  [15:0] operand_a_limit;
-  reg  [15:0] operand_b_raw;
-  reg         operand_b_saturate;
-  reg  [15:0] operand_b_limit;
+  reg  [24:0] coefficient_row;
+  reg  [12:0] difference_low;
+  reg         difference_carry;
+  reg  [11:0] difference_high_zero;
+  reg  [11:0] difference_high_one;
+  reg         high_step_zero;
+  reg         high_step_one;
+  reg  [16:0] scaled_high_early;
+  reg  [15:0] scaled_high;
+  reg  [15:0] scaled_high_step;
+  reg         gradient_zero;
+  reg  [15:0] update;
+  reg  [15:0] operand_a;
+  reg  [15:0] operand_b;
 
   wire        resume;
-  wire [11:0] y_prev_selected;
-  wire [11:0] x_prev_selected;
+  wire        load_start;
+  wire [11:0] feedback_source;
   wire [12:0] pole_term;
   wire [12:0] v_next;
   wire [14:0] v_window;
   wire [6:0]  v_one;
   wire [6:0]  v_two;
   wire [6:0]  v_negative;
-  wire [15:0] update_value;
-  wire [11:0] y_i_value;
-  wire [11:0] y_q_value;
+  wire [15:0] w_i_next;
+  wire [15:0] w_q_next;
+  wire [11:0] out_i_next;
+  wire [11:0] out_q_next;
   wire        load_update;
   wire        load_w_i;
   wire        load_w_q;
-  wire        load_start;
-  wire [15:0] update_next;
-  wire        update_overflow_next;
-  wire        update_negative_next;
-  wire [15:0] w_i_next;
-  wire [15:0] w_q_next;
   wire [15:0] coefficient_next;
-  wire [11:0] out_i_next;
-  wire [11:0] out_q_next;
-  wire [15:0] update_limit;
-  wire [15:0] sample_i_limit;
-  wire [15:0] sample_q_limit;
-  wire [15:0] multiplicand_a;
-  wire [15:0] multiplicand_b;
-  wire [6:0]  negative_a;
-  wire [6:0]  negative_b;
   wire [29:0] addend_i;
   wire [29:0] addend_q;
   wire [29:0] first_signs_a;
@@ -108,22 +93,27 @@ module notch_section (
   wire [29:0] next_carry_a;
   wire [29:0] next_sum_b;
   wire [29:0] next_carry_b;
-  wire [13:0] sample_i;
-  wire [13:0] sample_q;
-  wire [24:0] gradient_sum;
-  wire [24:0] gradient_carry;
-  wire [24:0] gradient_sum_final;
-  wire [24:0] gradient_carry_final;
-  wire [24:0] gradient_next;
-  wire [24:0] gradient_shifted;
-  wire [15:0] coefficient_old;
-  wire [16:0] remainder;
-  wire [9:0]  excess;
-  wire        excess_zero;
-  wire        excess_one;
-  wire        excess_minus_one;
-  wire        excess_minus_two;
-  wire        update_in_range;
+  wire [15:0] sample_i;
+  wire [15:0] sample_q;
+  wire [15:0] row_source;
+  wire [40:0] row_scaled;
+  wire [15:0] high_source;
+  wire [40:0] high_scaled;
+  wire [26:0] difference_sum;
+  wire [26:0] difference_carry_vector;
+  wire [26:0] difference_sum_final;
+  wire [26:0] difference_carry_final;
+  wire [16:0] difference_low_next;
+  wire [16:0] high_zero_next;
+  wire [16:0] high_one_next;
+  wire [40:0] scaled_zero;
+  wire [40:0] scaled_one;
+  wire        overflow_zero;
+  wire        overflow_one;
+  wire [40:0] scaled_update;
+  wire        update_overflow;
+  wire [40:0] update_shifted;
+  wire [15:0] update_next;
 
   genvar side;
 
@@ -164,44 +154,51 @@ module notch_section (
     end
   endfunction
 
-  // sample resolve, carry select
-  function [13:0] sample_resolve;
-    input [29:0] sum;
-    input [29:0] carry;
-    reg          low_carry;
-    reg   [13:0] low;
-    reg   [15:0] high_zero;
-    reg   [15:0] high_one;
-    reg   [15:0] high;
+  // carry select in two segments
+  function [16:0] split_add;
+    input [15:0] a;
+    input [15:0] b;
+    input        carry_in;
+    reg   [7:0]  low;
+    reg   [9:0]  high_zero;
+    reg   [9:0]  high_one;
     begin
-      {low_carry, low} = {1'b0, sum[13:0]} + {1'b0, carry[13:0]};
-      high_zero = sum[29:14] + carry[29:14];
-      high_one = sum[29:14] + carry[29:14] + 16'd1;
-      high = ({16{~low_carry}} & high_zero) | ({16{low_carry}} & high_one);
-      sample_resolve = {high[15], |high[15:11] & ~&high[15:11], high[11:0]};
+      low = {1'b0, a[6:0]} + {1'b0, b[6:0]} + {7'd0, carry_in};
+      high_zero = {1'b0, a[15:7]} + {1'b0, b[15:7]};
+      high_one = {1'b0, a[15:7]} + {1'b0, b[15:7]} + 10'd1;
+      split_add = {low[7] ? high_one : high_zero, low[6:0]};
     end
   endfunction
 
-  // gradient resolve, carry select
-  function [24:0] gradient_resolve;
-    input [24:0] sum;
-    input [24:0] carry;
-    reg          low_carry;
-    reg   [12:0] low;
-    reg   [11:0] high_zero;
-    reg   [11:0] high_one;
+  function [15:0] sample_saturate;
+    input [15:0] high;
     begin
-      {low_carry, low} = {1'b0, sum[12:0]} + {1'b0, carry[12:0]};
-      high_zero = sum[24:13] + carry[24:13];
-      high_one = sum[24:13] + carry[24:13] + 12'd1;
-      gradient_resolve = {({12{~low_carry}} & high_zero) | ({12{low_carry}} & high_one), low};
+      if (|high[15:11] & ~&high[15:11])
+        sample_saturate = {{5{high[15]}}, {11{~high[15]}}};
+      else
+        sample_saturate = {{4{high[11]}}, high[11:0]};
+    end
+  endfunction
+
+  // sample resolve, carry select with both halves saturated
+  function [15:0] sample_resolve;
+    input [29:0] sum;
+    input [29:0] carry;
+    reg   [16:0] low;
+    reg   [16:0] high_zero;
+    reg   [16:0] high_one;
+    begin
+      low = split_add({2'd0, sum[13:0]}, {2'd0, carry[13:0]}, 1'b0);
+      high_zero = split_add(sum[29:14], carry[29:14], 1'b0);
+      high_one = split_add(sum[29:14], carry[29:14], 1'b1);
+      sample_resolve = low[14] ? sample_saturate(high_one[15:0]) : sample_saturate(high_zero[15:0]);
     end
   endfunction
 
   assign coefficient_i = w_i;
   assign coefficient_q = w_q;
 
-  // slot steps and coefficient update
+  // slot steps
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase     <= 10'd0;
@@ -217,6 +214,7 @@ module notch_section (
 
   // sample and configuration at the boundary
   assign resume = enable & active;
+  assign load_start = in_valid & ~resume;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -251,17 +249,35 @@ module notch_section (
     end else if (hold) begin
       pole <= 3'd0;
       step <= 5'd0;
-    end else if (in_valid && !resume) begin
+    end else if (load_start) begin
       pole <= pole_shift;
       step <= (step_shift > 5'd24) ? 5'd24 : step_shift;
     end
   end
 
-  // lattice input v as booth digits
-  assign y_prev_selected = phase[1] ? out_q : out_i;
-  assign x_prev_selected = phase[1] ? x_prev_q : x_prev_i;
-  assign pole_term = $signed({y_prev_selected[11], y_prev_selected}) >>> pole;
-  assign v_next = {y_prev_selected[11], y_prev_selected} - pole_term - {x_prev_selected[11], x_prev_selected};
+  // bits above an update that must equal its sign
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_window <= {25{1'b1}};
+    end else begin
+      update_window <= {25{1'b1}} << step;
+    end
+  end
+
+  // lattice input v in two steps, y_prev - (y_prev >>> k) first
+  // the I part is formed while the output is written and is held until the next strobe
+  assign feedback_source = phase[5] ? out_i_next : out_q;
+  assign pole_term = $signed({feedback_source[11], feedback_source}) >>> pole;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      feedback <= 13'd0;
+    end else if (phase[5] || phase[0]) begin
+      feedback <= {feedback_source[11], feedback_source} - pole_term;
+    end
+  end
+
+  assign v_next = feedback - (phase[1] ? {x_prev_q[11], x_prev_q} : {x_prev_i[11], x_prev_i});
   assign v_window = {v_next[12], v_next, 1'b0};
   assign v_one = booth_one(v_window) & {7{continuing}};
   assign v_two = booth_two(v_window) & {7{continuing}};
@@ -269,131 +285,87 @@ module notch_section (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      v_i_one      <= 7'd0;
-      v_i_two      <= 7'd0;
-      v_i_negative <= 7'd0;
+      v_i_one <= 7'd0;
+      v_i_two <= 7'd0;
     end else if (hold) begin
-      v_i_one      <= 7'd0;
-      v_i_two      <= 7'd0;
-      v_i_negative <= 7'd0;
+      v_i_one <= 7'd0;
+      v_i_two <= 7'd0;
     end else if (phase[0]) begin
-      v_i_one      <= v_one;
-      v_i_two      <= v_two;
-      v_i_negative <= v_negative;
+      v_i_one <= v_one;
+      v_i_two <= v_two;
     end
   end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      v_q_one      <= 7'd0;
-      v_q_two      <= 7'd0;
-      v_q_negative <= 7'd0;
+      v_q_one <= 7'd0;
+      v_q_two <= 7'd0;
     end else if (hold) begin
-      v_q_one      <= 7'd0;
-      v_q_two      <= 7'd0;
-      v_q_negative <= 7'd0;
+      v_q_one <= 7'd0;
+      v_q_two <= 7'd0;
     end else if (phase[1]) begin
-      v_q_one      <= v_one;
-      v_q_two      <= v_two;
-      v_q_negative <= v_negative;
+      v_q_one <= v_one;
+      v_q_two <= v_two;
     end
   end
 
-  // deferred saturation
-  assign update_value = update_overflow ? {update_negative, {15{~update_negative}}} : update_raw;
-  assign y_i_value = y_i_overflow ? {y_i_negative, {11{~y_i_negative}}} : y_i_raw;
-  assign y_q_value = y_q_overflow ? {y_q_negative, {11{~y_q_negative}}} : y_q_raw;
+  // booth signs, flipped for the steps that take a negative product
+  // tree a forms -y_i v_i and -y_q v_i, tree b forms -w_q v_q and -y_q v_q
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      v_i_negative <= 7'd0;
+      v_q_negative <= 7'd0;
+    end else if (hold) begin
+      v_i_negative <= 7'd0;
+      v_q_negative <= 7'd0;
+    end else begin
+      v_i_negative <= phase[0] ? v_negative : v_i_negative ^ {7{phase[4] | phase[6]}};
+      v_q_negative <= phase[1] ? v_negative : v_q_negative ^ {7{phase[2] | phase[3] | phase[4] | phase[5]}};
+    end
+  end
 
   // next coefficient and output
-  assign load_start = in_valid & ~resume;
   assign w_i_next = load_start ? start_i
-                  : phase[8] ? update_value
+                  : phase[8] ? update
                   : w_i;
   assign w_q_next = load_start ? start_q
                   : phase[8] ? w_q
-                  : phase[9] ? update_value
+                  : phase[9] ? update
                   : w_q;
-  assign out_i_next = active ? y_i_value : x_i;
-  assign out_q_next = active ? y_q_value : x_q;
+  assign out_i_next = active ? operand_a[11:0] : x_i;
+  assign out_q_next = active ? operand_b[11:0] : x_q;
 
-  // multiplicands, selected a cycle ahead
+  // multiplicands, selected and saturated a cycle ahead
   // in a regular stream w is written in the cycle of its product step, which then takes the update being formed
   assign load_update = (phase[1] & phase[7]) | (phase[2] & phase[8]);
   assign load_w_i = phase[1] & ~phase[7];
   assign load_w_q = phase[2] & ~phase[8];
   assign coefficient_next = load_w_i ? w_i_next : w_q_next;
-  assign update_limit = {update_negative_next, {15{~update_negative_next}}};
-  assign sample_i_limit = {{5{sample_i[13]}}, {11{~sample_i[13]}}};
-  assign sample_q_limit = {{5{sample_q[13]}}, {11{~sample_q[13]}}};
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      operand_a_raw      <= 16'd0;
-      operand_a_saturate <= 1'b0;
-      operand_a_limit    <= 16'd0;
-      operand_b_raw      <= 16'd0;
-      operand_b_saturate <= 1'b0;
-      operand_b_limit    <= 16'd0;
+      operand_a <= 16'd0;
+      operand_b <= 16'd0;
     end else if (hold) begin
-      operand_a_raw      <= 16'd0;
-      operand_a_saturate <= 1'b0;
-      operand_a_limit    <= 16'd0;
-      operand_b_raw      <= 16'd0;
-      operand_b_saturate <= 1'b0;
-      operand_b_limit    <= 16'd0;
+      operand_a <= 16'd0;
+      operand_b <= 16'd0;
     end else if (load_update) begin
-      operand_a_raw      <= update_next;
-      operand_a_saturate <= update_overflow_next;
-      operand_a_limit    <= update_limit;
-      operand_b_raw      <= update_next;
-      operand_b_saturate <= update_overflow_next;
-      operand_b_limit    <= update_limit;
+      operand_a <= update_next;
+      operand_b <= update_next;
     end else if (load_w_i || load_w_q) begin
-      operand_a_raw      <= coefficient_next;
-      operand_a_saturate <= 1'b0;
-      operand_a_limit    <= 16'd0;
-      operand_b_raw      <= coefficient_next;
-      operand_b_saturate <= 1'b0;
-      operand_b_limit    <= 16'd0;
+      operand_a <= coefficient_next;
+      operand_b <= coefficient_next;
     end else if (phase[4]) begin
-      operand_a_raw      <= {{4{sample_i[11]}}, sample_i[11:0]};
-      operand_a_saturate <= sample_i[12];
-      operand_a_limit    <= sample_i_limit;
-      operand_b_raw      <= {{4{sample_q[11]}}, sample_q[11:0]};
-      operand_b_saturate <= sample_q[12];
-      operand_b_limit    <= sample_q_limit;
+      operand_a <= sample_i;
+      operand_b <= sample_q;
     end else if (phase[5]) begin
-      operand_a_raw      <= {{4{out_q_next[11]}}, out_q_next};
-      operand_a_saturate <= 1'b0;
-      operand_a_limit    <= 16'd0;
-      operand_b_raw      <= {{4{out_i_next[11]}}, out_i_next};
-      operand_b_saturate <= 1'b0;
-      operand_b_limit    <= 16'd0;
+      operand_a <= {{4{out_q_next[11]}}, out_q_next};
+      operand_b <= {{4{out_i_next[11]}}, out_i_next};
     end else begin
-      operand_a_raw      <= 16'd0;
-      operand_a_saturate <= 1'b0;
-      operand_a_limit    <= 16'd0;
-      operand_b_raw      <= 16'd0;
-      operand_b_saturate <= 1'b0;
-      operand_b_limit    <= 16'd0;
+      operand_a <= 16'd0;
+      operand_b <= 16'd0;
     end
   end
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      negate_b <= 1'b0;
-    end else if (hold) begin
-      negate_b <= 1'b0;
-    end else begin
-      negate_b <= phase[2] | phase[5];
-    end
-  end
-
-  // saturation of the held operand
-  assign multiplicand_a = operand_a_saturate ? operand_a_limit : operand_a_raw;
-  assign multiplicand_b = operand_b_saturate ? operand_b_limit : operand_b_raw;
-  assign negative_a = v_i_negative;
-  assign negative_b = v_q_negative ^ {7{negate_b}};
 
   // extra rows
   // u_i collects in tree b and u_q in tree a
@@ -408,12 +380,12 @@ module notch_section (
   assign slot_x_a = forward_sum_b
                   | (phase[2] ? first_signs_a
                   : phase[3] ? 30'd0
-                  : ROW_SIGNS | ({29'd0, negative_a[6]} << 12));
+                  : ROW_SIGNS | ({29'd0, v_i_negative[6]} << 12));
   assign slot_x_b = forward_sum_a
                   | (phase[2] ? first_signs_b
                   : phase[3] ? 30'd0
-                  : ROW_SIGNS | ({29'd0, negative_b[6]} << 12));
-  assign slot_y_a = forward_carry_b | ({30{phase[2]}} & addend_i);
+                  : ROW_SIGNS | ({29'd0, v_q_negative[6]} << 12));
+  assign slot_y_a = forward_carry_b | ({30{phase[2]}} & addend_i) | {5'd0, coefficient_row};
   assign slot_y_b = forward_carry_a | ({30{phase[2]}} & addend_q);
 
   // booth multipliers
@@ -429,10 +401,10 @@ module notch_section (
       wire [29:0] level3 [0:2];
       genvar position;
 
-      assign multiplicand = (side == 0) ? multiplicand_a : multiplicand_b;
+      assign multiplicand = (side == 0) ? operand_a : operand_b;
       assign one = (side == 0) ? v_i_one : v_q_one;
       assign two = (side == 0) ? v_i_two : v_q_two;
-      assign negative = (side == 0) ? negative_a : negative_b;
+      assign negative = (side == 0) ? v_i_negative : v_q_negative;
 
       for (position = 0; position < 7; position = position + 1) begin : rows
         wire [16:0] magnitude;
@@ -477,13 +449,9 @@ module notch_section (
     end
   endgenerate
 
+  // hold leaves the step registers alone, since each is written again before it is read
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum_a   <= 30'd0;
-      carry_a <= 30'd0;
-      sum_b   <= 30'd0;
-      carry_b <= 30'd0;
-    end else if (hold) begin
       sum_a   <= 30'd0;
       carry_a <= 30'd0;
       sum_b   <= 30'd0;
@@ -503,7 +471,7 @@ module notch_section (
       forward_carry_a <= 30'd0;
       forward_sum_b   <= 30'd0;
       forward_carry_b <= 30'd0;
-    end else if (hold || !phase[2]) begin
+    end else if (!phase[2]) begin
       forward_sum_a   <= 30'd0;
       forward_carry_a <= 30'd0;
       forward_sum_b   <= 30'd0;
@@ -516,34 +484,9 @@ module notch_section (
     end
   end
 
-  // sample resolve
+  // sample resolve into the multiplicands
   assign sample_i = sample_resolve(sum_b, carry_b);
   assign sample_q = sample_resolve(sum_a, carry_a);
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      y_i_raw      <= 12'd0;
-      y_q_raw      <= 12'd0;
-      y_i_overflow <= 1'b0;
-      y_q_overflow <= 1'b0;
-      y_i_negative <= 1'b0;
-      y_q_negative <= 1'b0;
-    end else if (hold) begin
-      y_i_raw      <= 12'd0;
-      y_q_raw      <= 12'd0;
-      y_i_overflow <= 1'b0;
-      y_q_overflow <= 1'b0;
-      y_i_negative <= 1'b0;
-      y_q_negative <= 1'b0;
-    end else if (phase[4]) begin
-      y_i_raw      <= sample_i[11:0];
-      y_q_raw      <= sample_q[11:0];
-      y_i_overflow <= sample_i[12];
-      y_q_overflow <= sample_q[12];
-      y_i_negative <= sample_i[13];
-      y_q_negative <= sample_q[13];
-    end
-  end
 
   // output, which also holds y_prev
   always @(posedge clk or negedge rst_n) begin
@@ -559,57 +502,87 @@ module notch_section (
     end
   end
 
-  // gradient resolve
-  assign gradient_sum = sum_a[24:0] ^ carry_a[24:0] ^ sum_b[24:0];
-  assign gradient_carry = majority({5'd0, sum_a[24:0]}, {5'd0, carry_a[24:0]}, {5'd0, sum_b[24:0]});
-  assign gradient_sum_final = gradient_sum ^ gradient_carry ^ carry_b[24:0];
-  assign gradient_carry_final = majority({5'd0, gradient_sum}, {5'd0, gradient_carry}, {5'd0, carry_b[24:0]});
-  assign gradient_next = gradient_resolve(gradient_sum_final, gradient_carry_final);
+  // coefficient scaled by 2^m, with the m low bits set
+  // w - (g >>> m) is then (w * 2^m + 2^m - 1 - g) >>> m, which needs one carry-propagate add
+  assign row_source = phase[4] ? w_i : w_q;
+  assign row_scaled = ({{25{row_source[15]}}, row_source} << step) | ~({41{1'b1}} << step);
+  assign high_source = phase[5] ? w_i : w_q;
+  assign high_scaled = {{25{high_source[15]}}, high_source} << step;
 
-
-  // no update on a restart
+  // low part of the row joins tree a in both gradient steps
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      gradient <= 25'd0;
-    end else if (hold) begin
-      gradient <= 25'd0;
-    end else if (phase[6] || phase[7]) begin
-      gradient <= gradient_next & {25{continuing}};
+      coefficient_row <= 25'd0;
+    end else if (!(phase[4] || phase[5])) begin
+      coefficient_row <= 25'd0;
+    end else begin
+      coefficient_row <= row_scaled[24:0];
     end
   end
 
-  // w - (g >>> m) in 17 bits, since the upper bits of the shifted gradient leave the result in range
-  // only when they are -2, -1, 0 or 1
-  assign gradient_shifted = $signed(gradient) >>> step;
-  assign coefficient_old = phase[8] ? w_q : w_i;
-  assign remainder = {coefficient_old[15], coefficient_old} - {2'd0, gradient_shifted[14:0]};
-  assign excess = gradient_shifted[24:15];
-  assign excess_zero = ~|excess;
-  assign excess_one = excess == 10'd1;
-  assign excess_minus_one = &excess;
-  assign excess_minus_two = excess == 10'h3fe;
-  assign update_in_range = (excess_zero & (remainder[16] == remainder[15]))
-                         | (excess_minus_one & remainder[16])
-                         | (excess_one & ~remainder[16])
-                         | (excess_minus_two & remainder[16] & ~remainder[15]);
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scaled_high_early <= 17'd0;
+    end else begin
+      scaled_high_early <= high_scaled[40:24];
+    end
+  end
 
-  assign update_next = {remainder[15] ^ excess[0], remainder[14:0]};
-  assign update_overflow_next = ~update_in_range;
-  assign update_negative_next = excess_zero ? remainder[16] : ~excess[9];
+  // difference resolve, low half and both high candidates
+  assign difference_sum = sum_a[26:0] ^ carry_a[26:0] ^ sum_b[26:0];
+  assign difference_carry_vector = majority({3'd0, sum_a[26:0]}, {3'd0, carry_a[26:0]}, {3'd0, sum_b[26:0]});
+  assign difference_sum_final = difference_sum ^ difference_carry_vector ^ carry_b[26:0];
+  assign difference_carry_final = majority({3'd0, difference_sum}, {3'd0, difference_carry_vector}, {3'd0, carry_b[26:0]});
+  assign difference_low_next = split_add({3'd0, difference_sum_final[12:0]}, {3'd0, difference_carry_final[12:0]}, 1'b0);
+  assign high_zero_next = split_add({2'd0, difference_sum_final[26:13]}, {2'd0, difference_carry_final[26:13]}, 1'b0);
+  assign high_one_next = split_add({2'd0, difference_sum_final[26:13]}, {2'd0, difference_carry_final[26:13]}, 1'b1);
+
+  // since |g| < 2^24, the high part of w * 2^m moves by at most one, in the direction that bit 24 of the row allows
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      difference_low       <= 13'd0;
+      difference_carry     <= 1'b0;
+      difference_high_zero <= 12'd0;
+      difference_high_one  <= 12'd0;
+      high_step_zero       <= 1'b0;
+      high_step_one        <= 1'b0;
+      scaled_high          <= 16'd0;
+      scaled_high_step     <= 16'd0;
+      gradient_zero        <= 1'b0;
+    end else begin
+      difference_low       <= difference_low_next[12:0];
+      difference_carry     <= difference_low_next[13];
+      difference_high_zero <= high_zero_next[11:0];
+      difference_high_one  <= high_one_next[11:0];
+      high_step_zero       <= high_zero_next[13] | high_zero_next[12];
+      high_step_one        <= high_one_next[13] | high_one_next[12];
+      scaled_high          <= scaled_high_early[16:1];
+      scaled_high_step     <= scaled_high_early[0] ? scaled_high_early[16:1] + 16'd1 : scaled_high_early[16:1] - 16'd1;
+      gradient_zero        <= ~continuing;
+    end
+  end
+
+  // update
+  assign scaled_zero = {high_step_zero ? scaled_high_step : scaled_high, difference_high_zero, difference_low};
+  assign scaled_one = {high_step_one ? scaled_high_step : scaled_high, difference_high_one, difference_low};
+
+  // overflow of either candidate, so the carry waits only at the last select
+  assign overflow_zero = |((scaled_zero[39:15] ^ scaled_zero[40:16]) & update_window);
+  assign overflow_one = |((scaled_one[39:15] ^ scaled_one[40:16]) & update_window);
+  assign scaled_update = difference_carry ? scaled_one : scaled_zero;
+  assign update_overflow = difference_carry ? overflow_one : overflow_zero;
+  assign update_shifted = scaled_update >> step;
+
+  // no update on a restart
+  assign update_next = gradient_zero ? (phase[8] ? w_q : w_i)
+                     : update_overflow ? {scaled_update[40], {15{~scaled_update[40]}}}
+                     : update_shifted[15:0];
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      update_raw      <= 16'd0;
-      update_overflow <= 1'b0;
-      update_negative <= 1'b0;
-    end else if (hold) begin
-      update_raw      <= 16'd0;
-      update_overflow <= 1'b0;
-      update_negative <= 1'b0;
-    end else if (phase[7] || phase[8]) begin
-      update_raw      <= update_next;
-      update_overflow <= update_overflow_next;
-      update_negative <= update_negative_next;
+      update <= 16'd0;
+    end else begin
+      update <= update_next;
     end
   end
 

@@ -1,0 +1,8 @@
+# scan controls in the flow
+# The flow leaves scan_mode and scan_en free, so that shift paths get hold repair. Both are judged
+# at sign-off in the shift and capture modes, where every clock comes from the tester at 40 ns.
+# scan_mode is static in every mode, so its paths through the reset bypass get no setup repair at
+# the core clock's speed. scan_en stays timed at that speed into the core, which keeps its buffer
+# tree shallow, but not into the ring and TAP domains, whose clocks never run with it at speed.
+set_false_path -setup -from [get_ports scan_mode] ;# static in every mode
+set_false_path -setup -from [get_ports scan_en] -to [get_clocks {ring_clk jtag_tck}] ;# shifts only at 40 ns

@@ -1,0 +1,82 @@
+# usage: DATABASE=4_cts.odb CORNER=slow|fast|typ VIEWS=build/jacksnipe/views [SPEF=CORNER.spef]
+#   openroad -exit scripts/clock_report.tcl
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set corner $::env(CORNER)
+set corner_names {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C} typ {typ_1p20V_25C typ_1p20V_25C}}
+lassign [dict get $corner_names $corner] cell_corner sram_corner
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
+read_liberty $::env(VIEWS)/RM_IHPSG13_1P_64x64_c2_bm_bist_$sram_corner.lib
+read_db $::env(DATABASE)
+source $platform/setRC.tcl
+
+set ::clock_tree_built 1
+read_sdc [file dirname [info script]]/../constraints/clocks.sdc
+read_sdc [file dirname [info script]]/../constraints/interface.sdc
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
+source [file dirname [info script]]/../flow/clock_lead.tcl
+puts "corner $corner"
+
+# sram clock lead
+report_sram_clock_lead [sram_clock_lead]
+
+# skew and insertion delay
+# report_clock_skew counts the SRAM clock pins, whose lead is intended, so the register spread
+# above is the skew to read.
+report_clock_skew -setup -digits 3
+foreach clock {clk ring_clk jtag_tck} {
+  report_clock_latency -clocks $clock -digits 3
+}
+
+# clock pin slew at the registers and SRAM pins
+set block [ord::get_db_block]
+set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]}}]
+foreach kind {register sram} {
+  set worst($kind) {0.0 none}
+  set over($kind) 0
+}
+foreach pin [sta::all_registers -clock_pins] {
+  set kind [expr {[get_full_name [$pin instance]] in $macros ? "sram" : "register"}]
+  set slew [get_property $pin slew_max]
+  if {$slew > [lindex $worst($kind) 0]} { set worst($kind) [list $slew [get_full_name $pin]] }
+  if {$slew > 0.150} { incr over($kind) }
+}
+foreach kind {register sram} {
+  puts [format "%s clock pin slew at most %.3f ns (%s), %d pins over 0.150 ns" \
+    $kind {*}$worst($kind) $over($kind)]
+}
+
+# hold at the SRAM inputs
+set worst_hold 1e9
+foreach name $macros {
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "INF" && $slack < $worst_hold} { set worst_hold $slack }
+  }
+}
+puts [format "SRAM input hold slack at least %.3f ns" $worst_hold]
+
+# hold buffers
+# The resizer names the cells that hold repair inserts hold*.
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set cell_area 0.0
+set hold_area 0.0
+set hold_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller]} continue
+  set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match hold* [$inst getName]]} {
+    incr hold_count
+    set hold_area [expr {$hold_area + $area}]
+  }
+}
+puts [format "hold buffers %d, %.0f um2, %.2f%% of %.0f um2 of standard cells" \
+  $hold_count $hold_area [expr {100.0 * $hold_area / $cell_area}] $cell_area]
