@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	SRAM_LIB_DIR=$(VIEWS)
 
 .PHONY: ci synth floorplan place place-timing place-report place-picture early check-floorplan check-chains chains scan-shift clean \
-	final final-report signoff own-checks reset-four-state check-layout bist-power
+	final final-report signoff own-checks reset-four-state check-layout bist-power views
 
 ci:
 	python3 -m unittest discover -s model
@@ -141,3 +141,24 @@ reset-four-state:
 
 bist-power:
 	scripts/bist_power.sh $(FINAL) $(WORK)/bist_power
+
+# hand-off views: GDS, abstract LEF, a timing model for each corner (one session each), netlist,
+# SPEF, the constraints of each mode and the scan chain definition
+HANDOFF := $(WORK)/handoff
+
+views: final
+	mkdir -p $(HANDOFF)
+	for corner in slow fast; do \
+	  $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
+	  cp $(RESULTS)/jacksnipe_$$corner.lib $(HANDOFF)/; \
+	done
+	cp $(RESULTS)/jacksnipe.lef $(RESULTS)/6_final.spef $(HANDOFF)/
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/jacksnipe.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/jacksnipe.v
+	for mode in $(MODES); do \
+	  DATABASE=$(FINAL) VIEWS=$(VIEWS) MODE=$$mode OUTPUT=$(HANDOFF)/jacksnipe_$$mode.sdc \
+	    MODE_SDC="$$(case $$mode in func) echo $(func_SDC);; shift) echo $(shift_SDC);; \
+	      capture) echo $(capture_SDC);; mbist) echo $(mbist_SDC);; esac)" \
+	    openroad -no_splash -exit scripts/write_mode_sdc.tcl || exit 1; \
+	done
+	$(MAKE) --no-print-directory chains SCAN_DATABASE=$(FINAL) CHAINS=$(HANDOFF)/jacksnipe_chains.tsv

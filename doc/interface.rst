@@ -78,19 +78,19 @@ A read-only status value wider than a byte is read least significant byte first.
 Unit registers
 ~~~~~~~~~~~~~~
 
-======== ================ ====== ======= ========================================================
-Address  Name             Access Reset   Description
-======== ================ ====== ======= ========================================================
-0x00     IDENT            R      0xA5    unit identifier
-0x01     TRACKER_COUNT    R      TRACKERS number of trackers built
-0x02     CONTROL          RW     0x00    bit 0: notch 0 enable; bit 1: notch 1 enable; bit 2: excision enable (committed at frame start)
-0x03     TRACKER_ENABLE   RW     0x00    bit t: tracker t enable
-0x04     STATUS           R/W1C  0x00    bit 0: STROBE_ERROR (write 1 to clear); bit 1: OUTPUT_ACTIVE, set by the first ``out_valid`` and cleared by a restart; bit 2: BIST_ACTIVE, set while a BIST run holds the data path
-0x06     THRESHOLD_0      RW     0x00    TAU bits 7 to 0
-0x07     THRESHOLD_1      RW     0x00    TAU bits 15 to 8; commits TAU at the next frame start
-0x08     EXCISED_0        R      0x00    zeroed bins in the last frame, bits 7 to 0 (snapshot)
-0x09     EXCISED_1        R      0x00    bit 0: zeroed bins bit 8
-======== ================ ====== ======= ========================================================
+======== ================ ====== ======== ========================================================
+Address  Name             Access Reset    Description
+======== ================ ====== ======== ========================================================
+0x00     IDENT            R      0xA5     unit identifier
+0x01     TRACKER_COUNT    R      TRACKERS  number of trackers built
+0x02     CONTROL          RW     0x00     bit 0: notch 0 enable; bit 1: notch 1 enable; bit 2: excision enable (committed at frame start)
+0x03     TRACKER_ENABLE   RW     0x00     bit t: tracker t enable
+0x04     STATUS           R/W1C  0x00     bit 0: STROBE_ERROR (write 1 to clear); bit 1: OUTPUT_ACTIVE, set by the first ``out_valid`` and cleared by a restart; bit 2: BIST_ACTIVE, set while a BIST run holds the data path
+0x06     THRESHOLD_0      RW     0x00     TAU bits 7 to 0
+0x07     THRESHOLD_1      RW     0x00     TAU bits 15 to 8; commits TAU at the next frame start
+0x08     EXCISED_0        R      0x00     zeroed bins in the last frame, bits 7 to 0 (snapshot)
+0x09     EXCISED_1        R      0x00     bit 0: zeroed bins bit 8
+======== ================ ====== ======== ========================================================
 
 Enables in CONTROL and TRACKER_ENABLE take effect at the next sample boundary, except the excision enable. Unused bits of every register read 0.
 
@@ -170,14 +170,14 @@ The IDCODE manufacturer field (bits 11 to 1) is 0 and must be replaced by the ch
 
 MBIST_STATUS, least significant bit first (the first bit shifted out):
 
-======== ====================================================
-Bits     Contents
-======== ====================================================
-0        DONE: the last BIST run has finished
-1        PASS: DONE and no memory failed
-16 to 2  FAIL: bit 2 + i set when memory i failed
-106 to 17 first failing address of memory i in bits 17 + 6i to 22 + 6i (0 if it did not fail)
-======== ====================================================
+========== ====================================================
+Bits       Contents
+========== ====================================================
+0          DONE: the last BIST run has finished
+1          PASS: DONE and no memory failed
+16 to 2    FAIL: bit 2 + i set when memory i failed
+106 to 17  first failing address of memory i in bits 17 + 6i to 22 + 6i (0 if it did not fail)
+========== ====================================================
 
 Memory indices: 0 to 2 ``in_bank_0`` to ``in_bank_2``, 3 to 6 ``spec_bank_a0`` to ``spec_bank_a3``, 7 to 10 ``spec_bank_b0`` to ``spec_bank_b3``, 11 to 14 ``ola_bank_0`` to ``ola_bank_3``.
 

@@ -40,7 +40,7 @@ Replica table
 The replica is read from a quarter-wave sine table of 256 entries, ``T[k] = round(2047 * sin(2*pi*(k + 0.5)/1024))``. The table index ``n`` is the top 10 bits of the phase, ``q = n[9:8]`` and ``k = n[7:0]``:
 
 ==== ================ ================
-q    cos             sin
+q    cos              sin
 ==== ================ ================
 0    ``T[255-k]``     ``T[k]``
 1    ``-T[k]``        ``T[255-k]``
@@ -250,22 +250,23 @@ Floorplan
 
 The block is a strip with a 5:1 outline at 52% utilization, counting standard cells and macros over the core. Until RTL freeze the outline is derived in ``flow/outline.tcl`` from the synthesized area: every flip-flop is counted at the size of its scan twin, the logic is grown by 1.18 for the clock tree and repair, the macros (15 x 50,489 um2) are added, and the sum is divided by 0.52. For run ``trial1`` this gives a die of 4,290.30 by 858.06 um.
 
-The SRAMs stand with their 784 um side along the length, in four rows and four columns. Rows N2 and S2 lie along the north and south edges of the core and rows N1 and S1 inside them, with a 60 um channel between the two rows of each side for the outer SRAMs' read registers. The north rows are placed R0 and the south rows MX, so every pin edge faces the central band between N1 and S1. Column A starts 560 um from the west edge of the core, column D ends 120 um from the east edge, and the columns share the rest of the length as equal gaps (234 um at the derived outline of run ``fp2``). The gaps carry the crossbar between the FFT engine and the spectrum banks and the read registers of the outer rows.
+The SRAMs stand with their 784 um side along the length, in four rows and four columns. Rows N2 and S2 lie along the north and south edges of the core and rows N1 and S1 inside them, with a 60 um channel between the two rows of each side for the outer SRAMs' read registers. The north rows are placed R0 and the south rows MX, so every pin edge faces the central band between N1 and S1. Column A starts 640 um from the west edge of the core, column D ends 120 um from the east edge, and the columns share the rest of the length as equal gaps. The gaps carry the crossbar between the FFT engine and the spectrum banks and the read registers of the outer rows.
 
-======== ============================ ==========================================
+======== ============================ ==================================================
 Column   Macros                       Logic in the central band
-======== ============================ ==========================================
-west     none                         input stage, trackers, TAP (with column A's band)
-A        in_bank_0 (N2), in_bank_1    notch sections, ring node, configuration
-         (N1), in_bank_2 (S1)         registers; the free S2 slot too
+======== ============================ ==================================================
+west     none                         input stage, trackers, ring node, configuration
+                                      registers, TAP
+A        in_bank_0 (N2), in_bank_1    notch sections
+         (N1), in_bank_2 (S1)
 B        spec_bank_a0, a1 (N1, S1),   FFT engine
          spec_bank_b0, b1 (N2, S2)
 C        spec_bank_a2, a3 (N1, S1),   FFT engine, BIST controller between B and C
          spec_bank_b2, b3 (N2, S2)
 D        ola_bank_0 to 3              frame sequencer, excision, overlap-add, output stage
-======== ============================ ==========================================
+======== ============================ ==================================================
 
-The platform's 40 um macro halo would fill the channels, so the floorplan sets its own: 10 um at the short sides and 5 um at the long sides. The front end needs about 960,000 um2 of core at 60% density once repaired, so it is held to the west zone, column A's central band and column A's free S2 slot during global placement. Global placement keeps every other cell out of a region, and only registers keep their unit's name after synthesis, so each placement group holds its unit's registers and the logic cone that feeds them, traced back to the nearest register, macro or clock gate. The BIST controller is held to a 100 by 100 um box in the middle of the central band between columns B and C. Pins are placed on the west and east edges only, in groups by interface.
+The platform's 40 um macro halo would fill the channels, so the floorplan sets its own: 10 um at the short sides and 5 um at the long sides. During global placement the trackers, ring node, configuration registers, TAP and input stage are held to the west zone, which gives them about 570,000 um2 of core at 60% density once repaired, and the notch sections to column A's central band. Each region is a single rectangle with no macro inside its bounds, because global placement spreads a region's cells over its bounding box. Global placement also keeps every other cell out of a region, and only registers keep their unit's name after synthesis, so each placement group holds its unit's registers and the logic cone that feeds them, traced back to the nearest register, macro or clock gate. The BIST controller is held to a 100 by 100 um box in the middle of the central band between columns B and C. Pins are placed on the west and east edges only, in groups by interface.
 
 Power grid
 ----------

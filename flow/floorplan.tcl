@@ -7,10 +7,11 @@ set slots {
   spec_bank_b {{B N2} {B S2} {C N2} {C S2}}
   ola_bank_   {{D N2} {D N1} {D S1} {D S2}}
 }
-# The front end needs about 960,000 um2 of core at 60% density once repaired. Column A's band and
-# free slot give half of that, and the west zone the rest. The output stage needs only a narrow
-# east zone, so the columns share what is left as gaps, which carry the crossbar and read registers.
-set west_zone 560.0
+# The trackers, ring node, configuration registers, TAP and input stage need about 570,000 um2 of
+# core at 60% density once repaired, which the west zone gives. The notch sections take column A's
+# central band. The output stage needs only a narrow east zone, so the columns share what is left
+# as gaps, which carry the crossbar and read registers.
+set west_zone 640.0
 set east_zone 120.0
 set channel 60.0
 set row 3.78
@@ -70,8 +71,9 @@ dict for {name y} $row_y { puts [format "  row %s at y = %.2f um" $name $y] }
 lassign $::env(MACRO_HALO) halo_x halo_y
 
 # front end
-# The trackers, notches, ring node, configuration registers, TAP and input stage need more than the
-# west zone, so they are held to the west zone, column A's central band and its free south slot.
+# Each region is one rectangle with no macro inside its bounds: global placement spreads a region's
+# cells over its bounding box, and a macro there gets covered with cells that the legalizer then
+# pushes into the nearest channel.
 set column_a [dict get $column_x A]
 set band_bottom [expr {[dict get $row_y S1] + $height + $halo_y}]
 set band_top [expr {[dict get $row_y N1] - $halo_y}]
@@ -79,11 +81,10 @@ set front_end [odb::dbRegion_create $block front_end]
 $front_end setRegionType INCLUSIVE
 odb::dbBox_create $front_end [expr {round($core_left * $dbu)}] [$core yMin] \
   [expr {round(($column_a - $halo_x) * $dbu)}] [$core yMax]
-odb::dbBox_create $front_end [expr {round(($column_a - $halo_x) * $dbu)}] [expr {round($band_bottom * $dbu)}] \
+set notch [odb::dbRegion_create $block notch]
+$notch setRegionType INCLUSIVE
+odb::dbBox_create $notch [expr {round(($column_a - $halo_x) * $dbu)}] [expr {round($band_bottom * $dbu)}] \
   [expr {round(($column_a + $width + $halo_x) * $dbu)}] [expr {round($band_top * $dbu)}]
-odb::dbBox_create $front_end [expr {round(($column_a - $halo_x) * $dbu)}] [$core yMin] \
-  [expr {round(($column_a + $width + $halo_x) * $dbu)}] \
-  [expr {round(([dict get $row_y S1] - $halo_y) * $dbu)}]
 
 # Global placement keeps every other cell out of a region, and only registers keep their unit's
 # name after synthesis, so each group also takes the logic that feeds its registers, traced back
@@ -121,8 +122,9 @@ proc add_with_logic {group pattern} {
   puts "Group [$group getName]: $registers named cells and $logic cells of their input logic."
 }
 
+add_with_logic [odb::dbGroup_create $notch notch] {^u_notch_[01]\.}
 add_with_logic [odb::dbGroup_create $front_end front_end] \
-  {^(u_input|gen_tracker\[[0-9]+\]\.u_tracker|u_notch_[01]|u_ring|u_ring_crossing|u_config|u_tap)\.}
+  {^(u_input|gen_tracker\[[0-9]+\]\.u_tracker|u_ring|u_ring_crossing|u_config|u_tap)\.}
 
 # BIST controller
 # It sits in the middle of the central band between columns B and C, so that its broadcast reaches
