@@ -36,12 +36,12 @@ The plan was reviewed against the statement of work before design work began, by
      - BIST on all fifteen memories at once draws about 97 mW in the SRAMs, above the full-load power that the grid is sized for.
      - serious
      - March C- runs in three groups of five memories, spread along the strip.
-     - power of the MBIST run against the workload (open until the final netlist exists)
+     - ``scripts/bist_power.sh`` (``make bist-power``): 88.7 mW in BIST against 142.4 mW in the workload on the placed netlist of run ``fin1`` (``runs/bist_power.rst``); on the final netlist by ``make signoff``
    * - DR-6
      - The west zone (400 by 756 um) cannot hold the front end (about 330,000 um2 of cells).
      - serious
-     - The front end takes the west zone and the central band and free slot of column A.
-     - trial placement density map and global-route congestion under ``runs/``
+     - The west zone widens to 640 um for the trackers, ring node, configuration registers, TAP and input stage, and the notch sections take column A's central band.
+     - placement picture and global route of run ``fp9`` (4.6% of tiles overflowed in global placement, no overflow at global route; ``runs/fp9.rst``)
    * - DR-7
      - The FFT engine was under-budgeted, and the last forward stage has no multiplier free for the bin power.
      - serious
@@ -51,7 +51,7 @@ The plan was reviewed against the statement of work before design work began, by
      - With a 0.5 ns SRAM clock lead, input hold at the SRAMs fails at both corners on about 2,400 pins, costing over half the hold-buffer budget.
      - serious
      - The SRAM clock pins lead the registers by 0.9 to 1.3 ns at the slow corner and at least 0.45 ns at the fast corner.
-     - clock tree run report of the lead and of hold slack at the SRAM pins (open until the clock tree is built)
+     - ``flow/cts.tcl`` stops the flow if the lead leaves its window; run ``fp9``: 1.00 to 1.04 ns at the slow corner and 0.47 to 0.50 ns at the fast corner against the mean register arrival, 372 hold buffers (``make final-report``, ``runs/fp9.rst``)
    * - DR-9
      - A correction written over the propagated state 18 cycles after the dump drops three propagation steps, so the tracker cannot stay locked.
      - serious
@@ -83,7 +83,7 @@ The plan was reviewed against the statement of work before design work began, by
      - The falling-edge register drives the pin with nothing between.
      - sign-off timing of ``jtag_tdo`` in every mode
    * - DR-15
-     - The platform's 40 um macro halo fills the 45 um channels.
+     - The platform's 40 um macro halo fills the 45 um channels (widened to 60 um since).
      - minor
      - The floorplan script sets its own halo.
      - floorplan check script
@@ -91,7 +91,7 @@ The plan was reviewed against the statement of work before design work began, by
      - TopMetal1 over a macro has about 239 usable tracks, not 344.
      - minor
      - None in the plan; judged at global route.
-     - global-route congestion over the inner rows (open until global route)
+     - global route of run ``fp9``: no overflow on any layer
    * - DR-17
      - ``A_DOUT`` is timed from ``A_CLK`` only, so the BIST read path goes untimed if ``A_CLK`` stops.
      - minor

@@ -248,7 +248,9 @@ Memory BIST runs March C- (up w0, up r0w1, up r1w0, down r0w1, down r1w0, up r0)
 Floorplan
 ---------
 
-The block is a strip with a 5:1 outline at 52% utilization, counting standard cells and macros over the core. Until RTL freeze the outline is derived in ``flow/outline.tcl`` from the synthesized area: every flip-flop is counted at the size of its scan twin, the logic is grown by 1.18 for the clock tree and repair, the macros (15 x 50,489 um2) are added, and the sum is divided by 0.52. For run ``trial1`` this gives a die of 4,290.30 by 858.06 um.
+The block is a strip with a 5:1 outline at 52% utilization, counting standard cells and macros over the core. Before RTL freeze the outline was derived in ``flow/outline.tcl`` from the synthesized area: every flip-flop is counted at the size of its scan twin, the logic is grown by 1.18 for the clock tree and repair, the macros (15 x 50,489 um2) are added, and the sum is divided by 0.52.
+
+The RTL is frozen, and the outline with it. The die is 4,592.70 by 918.54 um (4.219 mm2) and the core 4,577.34 by 903.42 um, with margins of 7.68 um at the short edges and 7.56 um at the long edges. In the routed layout of run ``fp9`` the standard cells take 1,407,483 um2 and the macros 757,337 um2, which is 52.4% of the core. ``flow/config.mk`` fixes the outline with ``DIE_AREA`` and ``CORE_AREA``. A change to the RTL after freeze needs a reason from a report, a review or a failing test.
 
 The SRAMs stand with their 784 um side along the length, in four rows and four columns. Rows N2 and S2 lie along the north and south edges of the core and rows N1 and S1 inside them, with a 60 um channel between the two rows of each side for the outer SRAMs' read registers. The north rows are placed R0 and the south rows MX, so every pin edge faces the central band between N1 and S1. Column A starts 640 um from the west edge of the core, column D ends 120 um from the east edge, and the columns share the rest of the length as equal gaps. The gaps carry the crossbar between the FFT engine and the spectrum banks and the read registers of the outer rows.
 
@@ -282,7 +284,9 @@ The first synthesis of the full design (run ``trial1``, the flow's synthesis wit
 
 The flow now maps each unit on its own, which keeps the adders fast, and the tracker, the notch sections and the excision rounding were pipelined further for timing. Synthesis of that RTL (run ``fin1``) gives 67,027 logic cells, of which 8,076 are flip-flops, and about 953,000 um2 without buffers and macros. The sign-off size bar is 1.5 times the locked 66,000 cells.
 
-The units were also synthesized alone, flat with the area script, after the timing rework of the tracker and the notch section:
+The frozen RTL (run ``fp9``) synthesizes to 71,052 logic cells without the 4,711 synthesis buffers, of which 8,696 are flip-flops. The notch section grew to about 6,900 cells when its update path was rebuilt for timing, and each tracker gained a second adder for each state register.
+
+The units were also synthesized alone, flat with the area script, after the first timing rework of the tracker and the notch section:
 
 =============================== ========= ============ =============================================
 Unit                            Planned   Synthesized  Note

@@ -42,7 +42,12 @@ export REMOVE_ABC_BUFFERS = 1
 export DONT_USE_CELLS = sg13g2_dfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2
 
 # floorplan
-# The outline holds cells and macros at 52% once the clock tree and repair have added about 18%.
+# The outline is fixed at RTL freeze: 5:1, with cells and macros at 52% of the core in the routed
+# layout of run fp9 (1,407,483 um2 of cells and 757,337 um2 of macros on 4,135,305 um2).
+# UTILIZATION_TARGET and LAYOUT_GROWTH remain for the floorplan check and the derivation of the
+# outline from synthesis, which the fixed outline overrides.
+export DIE_AREA = 0 0 4592.70 918.54
+export CORE_AREA = 7.68 7.56 4585.02 910.98
 export UTILIZATION_TARGET = 52
 export LAYOUT_GROWTH = 1.18
 export OUTLINE_ASPECT = 5

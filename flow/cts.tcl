@@ -60,7 +60,7 @@ foreach pin $::sram_clock_pins {
 set column_list [lsort -integer -index 0 [lmap {x pins} $columns {list $x $pins}]]
 
 set root [odb::dbInst_create $block $::sram_buffer sram_clock_root]
-set root_net [odb::dbNet_create $block sram_clock_root]
+set root_net [odb::dbNet_create $block sram_clock_trunk]
 $root_net setSigType CLOCK
 [$root findITerm A] connect [$clock_port getNet]
 [$root findITerm X] connect $root_net

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run that decided something, newest last. WNS, TNS and hold are for the func mode at the slow corner with placement parasitics and ideal clocks, unless the stage says otherwise. Overflow is global placement's routability estimate, as the share of overflowed tiles. Area is the standard-cell area after the stage, without the macros. DRC is n/a until a run is routed.
+Every run that decided something, newest last. WNS, TNS and hold are for the func mode at the slow corner with placement parasitics and ideal clocks, unless the stage says otherwise. After routing they are sign-off's, with extracted parasitics and the clock tree. Overflow is global placement's routability estimate, as the share of overflowed tiles, and after routing global route's overflow count. DRC after routing is the router's marker count, with the sign-off routing shorts in parentheses. Area is the standard-cell area after the stage, without the macros. DRC is n/a until a run is routed.
 
 ========== ================= ======== ============ ========= ========== ===== ============ ====================
 Run        Stage reached     WNS (ns) TNS (ns)     hold (ns) Overflow   DRC   Area (um2)   Record
@@ -13,4 +13,13 @@ timing10   placement repair  -3.836   -1,555       -0.550    29.5%      n/a   1,
 timing11   placement repair  -4.433   -2,201       -0.511    34.8%      n/a   1,494,764    ``timing1-11.rst``
 fin1       placement repair  -1.032   -73.2        -0.570    44.4%      n/a   1,367,766    ``fin1.rst``
 fin2       global place      n/a      n/a          n/a       36.1%      n/a   n/a          ``fin2.rst``
+fp2        placement repair  -0.908   -9.8         -0.534    7.2%       n/a   1,269,861    ``fp2.rst``
+fp3        placement repair  -0.513   -1.7         -0.583    6.5%       n/a   1,274,211    ``fp3.rst``
+fp4        global route      -0.331   -2.2         -0.620    6.5%       n/a   1,261,340    ``fp4-8.rst``
+fp5        placement repair  -1.428   -44.7        -0.629    6.8%       n/a   1,268,260    ``fp4-8.rst``
+fp6        global place      n/a      n/a          n/a       n/a        n/a   n/a          ``fp4-8.rst``
+fp7        placement repair  -1.847   -92.6        -0.447    7.0%       n/a   1,300,295    ``fp4-8.rst``
+fp8        placement repair  -0.632   -5.9         -0.573    6.8%       n/a   1,300,375    ``fp4-8.rst``
+fp9        placement repair  +0.106   0.0          -0.442    4.6%       n/a   1,293,032    ``fp9.rst``
+fp9        GDS, sign-off     -0.539   -5.2         -0.166    0          0 (1) 1,407,483    ``fp9.rst``
 ========== ================= ======== ============ ========= ========== ===== ============ ====================

@@ -152,8 +152,13 @@ foreach net [$block getNets] {
     }
   }
   if {[$net getWire] ne "NULL"} {
-    foreach shape [[$net getWire] getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "TopMetal2"} { lappend above [$net getName] }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_POINT $odb::dbWireDecoder_TECH_VIA] &&
+          [[$decoder getLayer] getName] eq "TopMetal2"} {
+        lappend above [$net getName]
+      }
     }
   }
 }

@@ -138,13 +138,13 @@ to = ["u_tap.instruction", "u_tap.instruction_shift", "u_tap.jtag_tdo", "u_tap.s
 reason = "IEEE 1149.1 resets the TAP controller and instruction register directly; TMS is high at release, which holds Test-Logic-Reset for the first edge"
 
 [[crossing]]
-scheme = "static"
-from = ["u_bist_crossing.u_acknowledge_sync.q"]
-to = ["scan_out"]
-reason = "scan outputs are observed only in scan shift, when every clock comes from one tester source"
-
-[[crossing]]
 scheme = "other"
 modes = ["capture"]
 from = ["rst_n", "ring_rst_n", "jtag_trst_n", "u_ring_crossing.destination_data"]
 reason = "in scan mode every reset comes from its port and changes only between capture pulses, and a capture cycle pulses one domain only"
+
+# The chip taps each rail at five points along the length, x = (2k+1)L/10; each source is the centre
+# of the rail's TopMetal1 pin nearest to a tap, at the middle of the core (scripts/supply_taps.tcl).
+[power]
+sources.VDD = [["TopMetal1", 487.68, 459.27], ["TopMetal1", 1387.68, 459.27], ["TopMetal1", 2287.68, 459.27], ["TopMetal1", 3187.68, 459.27], ["TopMetal1", 4177.68, 459.27]]
+sources.VSS = [["TopMetal1", 477.68, 459.27], ["TopMetal1", 1377.68, 459.27], ["TopMetal1", 2277.68, 459.27], ["TopMetal1", 3177.68, 459.27], ["TopMetal1", 4167.68, 459.27]]

@@ -59,6 +59,8 @@ module reset_four_state_tb;
   end
 
   // every output known in every core cycle after the checks start
+  // scan_out is left out: it shows the last flop of each chain, which may be one of the ring
+  // crossing's held data registers, which have no reset, and it is read only in scan shift.
   integer checked = 0;
   integer unknown = 0;
   integer strobes = 0;
@@ -67,11 +69,11 @@ module reset_four_state_tb;
     if (checking) begin
       checked = checked + 1;
       strobes = strobes + (out_valid === 1'b1);
-      if (^{out_valid, ring_out_valid, jtag_tdo, scan_out, out_i, out_q, ring_out_data} === 1'bx) begin
+      if (^{out_valid, ring_out_valid, jtag_tdo, out_i, out_q, ring_out_data} === 1'bx) begin
         unknown = unknown + 1;
         if (unknown <= 10)
-          $display("%0t ns: unknown output out_valid=%b ring_out_valid=%b jtag_tdo=%b scan_out=%b out_i=%b out_q=%b ring_out_data=%b",
-                   $time, out_valid, ring_out_valid, jtag_tdo, scan_out, out_i, out_q, ring_out_data);
+          $display("%0t ns: unknown output out_valid=%b ring_out_valid=%b jtag_tdo=%b out_i=%b out_q=%b ring_out_data=%b",
+                   $time, out_valid, ring_out_valid, jtag_tdo, out_i, out_q, ring_out_data);
       end
     end
   end
