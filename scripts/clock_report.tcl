@@ -61,22 +61,3 @@ foreach name $macros {
   }
 }
 puts [format "SRAM input hold slack at least %.3f ns" $worst_hold]
-
-# hold buffers
-# The resizer names the cells that hold repair inserts hold*.
-set dbu [expr {double([$block getDbUnitsPerMicron])}]
-set cell_area 0.0
-set hold_area 0.0
-set hold_count 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master isFiller]} continue
-  set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
-  set cell_area [expr {$cell_area + $area}]
-  if {[string match hold* [$inst getName]]} {
-    incr hold_count
-    set hold_area [expr {$hold_area + $area}]
-  }
-}
-puts [format "hold buffers %d, %.0f um2, %.2f%% of %.0f um2 of standard cells" \
-  $hold_count $hold_area [expr {100.0 * $hold_area / $cell_area}] $cell_area]
