@@ -61,7 +61,9 @@ Script                          Result
 ``check_chains.tcl``            6 of 6 (eight chains of 1,087 flops, 2 lockup latches)
 ``reset_four_state.sh``         pass: 2,448 cycles and 36 output strobes with every output known
 ``bist_power.sh``               workload 173.76 mW, BIST 134.73 mW, ratio 0.775
-``scan_shift.sh``               running at the time of this record
+``scan_shift.sh``               all 8 chains of 1,087 flops flushed with 256 bits each
 =============================== ==========================================================================
+
+``make views`` wrote the hand-off views from this layout (GDS, abstract LEF, slow and fast Liberty models, netlist, SPEF, the four modes' constraints and the chain definition). The SPEF and the timing models were written before the net was renamed and still carry ``sram_clock_root``.
 
 The first four-state simulation of the final netlist failed: ``scan_out[7]`` was unknown, because the last flop of that chain holds ring data that has no reset by design. The check now leaves ``scan_out`` out, with that reason in the testbench, and passes. The routed grid shows the layers check's old reader of routed wires failing on a routed database (``getShapes``), which was replaced by the wire decoder.
