@@ -48,7 +48,7 @@ electrical  slew up to 0.994 ns at SRAM ``A_DIN`` (limit 0.595 ns), ``A_DOUT`` l
 clocks      clock-pin slew 188 ps at the typical corner on 8 of 8,698 pins, all behind the SRAM read clock gates (limit 150 ps)
 =========== ====================================================================================================
 
-The DRC decks were still running when this record was written.
+The DRC ran six decks on the GDS. Four finished with no marker; the other two were still running after 60 min when this record was written, so the run has no DRC count, no verdict line and no ``runs/signoff.csv``.
 
 Project scripts on the final layout
 -----------------------------------
