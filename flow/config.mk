@@ -59,6 +59,7 @@ export MACRO_HALO = 10 5
 export MACRO_PLACE_HALO = $(MACRO_HALO)
 export TAPCELL_TCL = $(JACKSNIPE_FLOW)/rows.tcl
 export PDN_TCL = $(JACKSNIPE_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(JACKSNIPE_FLOW)/pdn_check.tcl
 export MAKE_TRACKS = $(JACKSNIPE_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(JACKSNIPE_FLOW)/layers.tcl
 export MIN_ROUTING_LAYER = Metal2
