@@ -6,3 +6,8 @@
 # tree shallow, but not into the ring and TAP domains, whose clocks never run with it at speed.
 set_false_path -setup -from [get_ports scan_mode] ;# static in every mode
 set_false_path -setup -from [get_ports scan_en] -to [get_clocks {ring_clk jtag_tck}] ;# shifts only at 40 ns
+
+# fanout
+# The cell library's fanout limit of 8, which sign-off holds every net to, reaches the flow's repair
+# only when it is set here (run fp9 ended with placement buffers driving up to 21 loads).
+set_max_fanout 8 [current_design]

@@ -14,6 +14,7 @@ set dbu [$block getDbUnitsPerMicron]
 set clock_port [$block findBTerm clk]
 set port_box [[lindex [$clock_port getBPins] 0] getBBox]
 set ::sram_buffer [[ord::get_db] findMaster sg13g2_buf_16]
+set ::sram_leaf_buffer [[ord::get_db] findMaster sg13g2_buf_8]
 set ::sram_buffer_step [expr {250 * $dbu}]
 set ::sram_trunk_y [$port_box yMin]
 set ::sram_buffer_count 0
@@ -31,6 +32,30 @@ proc sram_buffer {input x} {
   return $output
 }
 
+# A leaf buffer just outside the macro's edge, under its clock pins.
+proc sram_leaf {input macro pins} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $::sram_leaf_buffer sram_clock_leaf_$::sram_buffer_count]
+  set output [odb::dbNet_create $block sram_clock_$::sram_buffer_count]
+  incr ::sram_buffer_count
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  set x 0
+  set y 0
+  foreach pin $pins {
+    $pin connect $output
+    lassign [$pin getAvgXY] found px py
+    set x [expr {$x + $px / double([llength $pins])}]
+    set y [expr {$y + $py / double([llength $pins])}]
+  }
+  set box [$macro getBBox]
+  set gap [expr {8 * [$block getDbUnitsPerMicron]}]
+  set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - $gap : [$box yMax] + $gap}]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+}
+
 # A trunk to the middle of the columns, then each half on its own.
 proc sram_branch {net x columns} {
   set first [lindex $columns 0 0]
@@ -41,8 +66,15 @@ proc sram_branch {net x columns} {
     set net [sram_buffer $net [expr {$x + ($middle - $x) * $step / $count}]]
   }
   if {[llength $columns] == 1} {
+    # one buffer beside each macro's clock pins, so that no buffer drives more than the column's
+    # macros (fanout 9 and 0.23 ns of slew at the pins in run fp9, where the column buffer drove
+    # every clock pin of its column)
+    set macros {}
     foreach pin [lindex $columns 0 1] {
-      $pin connect $net
+      dict lappend macros [$pin getInst] $pin
+    }
+    dict for {macro pins} $macros {
+      sram_leaf $net $macro $pins
     }
     return
   }
@@ -69,6 +101,48 @@ $root setPlacementStatus PLACED
 sram_branch $root_net [$port_box xMax] $column_list
 global_connect
 puts "SRAM clock branch: $::sram_buffer_count buffers to [llength $column_list] columns"
+
+# clock fanout
+# The tree builder gives a small gated tree one root buffer for all its sinks (fanout 16 on the SRAM
+# read clocks and a tracker's commit clock in run fp9, whose pins then had 188 ps of slew at the
+# typical corner). Such loads are split into groups of at most eight by position, each behind a
+# buffer of its own.
+proc split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set loads {}
+    foreach pin [$net getITerms] {
+      if {[$pin isInputSignal]} {
+        lassign [$pin getAvgXY] found x y
+        lappend loads [list $x $y $pin]
+      }
+    }
+    set count [llength $loads]
+    if {$count <= $limit} continue
+    set groups [expr {int(ceil($count / double($limit)))}]
+    set loads [lsort -integer -index 0 $loads]
+    for {set group 0} {$group < $groups} {incr group} {
+      set first [expr {$group * $count / $groups}]
+      set last [expr {($group + 1) * $count / $groups - 1}]
+      set members [lrange $loads $first $last]
+      set x [expr {[tcl::mathop::+ {*}[lmap load $members {lindex $load 0}]] / [llength $members]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $members {lindex $load 1}]] / [llength $members]}]
+      set pins [lmap load $members {
+        set pin [lindex $load 2]
+        get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+      }]
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -buffer_name clock_split_$split \
+        -net_name clock_split_$split \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      incr split
+    }
+    utl::info FLW 940 "Clock net [$net getName]: $count loads split over $groups buffers."
+  }
+  return $split
+}
+split_clock_fanout 8
 
 # Port budgets count from the mean clock arrival at the port registers, which exists only now, so
 # the constraints are read again before timing repair.
