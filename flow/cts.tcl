@@ -138,7 +138,7 @@ proc split_clock_fanout {limit} {
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
       incr split
     }
-    utl::info FLW 940 "Clock net [$net getName]: $count loads split over $groups buffers."
+    utl::info FLW 941 "Clock net [$net getName]: $count loads split over $groups buffers."
   }
   return $split
 }
@@ -175,7 +175,7 @@ while {1} {
       $middle < [lindex $lead_window 1] - 0.05} break
   set last_direction $direction
   if {$stages == 12} {
-    utl::error FLW 931 "The SRAM clock lead stays at $middle ns after $stages delay stages."
+    utl::error FLW 942 "The SRAM clock lead stays at $middle ns after $stages delay stages."
   }
   if {$direction eq "sram"} {
     set loads [get_pins sram_clock_root/A]
@@ -195,12 +195,12 @@ while {1} {
   estimate_parasitics -placement
 }
 if {$mean - $late < [lindex $lead_window 0] || $mean - $early > [lindex $lead_window 1]} {
-  utl::error FLW 932 "The SRAM clock lead of [expr {$mean - $late}] to [expr {$mean - $early}] ns misses its window of $lead_window ns."
+  utl::error FLW 943 "The SRAM clock lead of [expr {$mean - $late}] to [expr {$mean - $early}] ns misses its window of $lead_window ns."
 }
 lassign [dict get $leads fast registers] first mean last
 lassign [dict get $leads fast sram] early late
 if {$mean - $late < $fast_lead} {
-  utl::error FLW 933 "The SRAM clock lead at the fast corner is [expr {$mean - $late}] ns, under $fast_lead ns."
+  utl::error FLW 944 "The SRAM clock lead at the fast corner is [expr {$mean - $late}] ns, under $fast_lead ns."
 }
 
 # hold repair at both corners
