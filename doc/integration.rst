@@ -6,7 +6,7 @@ Jacksnipe-AJ is delivered as a hard block for the chip top. The chip carries one
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff/``: the GDS, the LEF abstract, Liberty timing views for the slow, typical and fast corners, the final netlist, the SPEF for each corner and one SDC for each mode. The pin order and the scan chain definition are generated from the layout by committed scripts and are part of the same set.
+``make views`` writes the views into ``build/jacksnipe/handoff/``: the GDS, the LEF abstract, Liberty timing views for the slow and fast corners (each written in a session of its own, so that neither carries the other corner's delays), the final netlist, the SPEF from the flow's extraction and one SDC for each mode. The scan chain definition is generated from the layout by a committed script and is part of the same set. A typical-corner timing view and a SPEF for each corner are not written yet.
 
 Placement and supply
 --------------------
@@ -40,4 +40,4 @@ During the run ``out_valid`` is low. When the run ends, the data path restarts a
 Scan
 ----
 
-The block has eight scan chains between ``scan_in[7:0]`` and ``scan_out[7:0]``. ``scan_mode`` selects test mode and bypasses the reset synchronizers; ``scan_en`` selects shift. All three clocks run at 25 MHz from one tester source during shift. In capture, only one domain's clock may pulse in each capture cycle.
+The block has eight scan chains between ``scan_in[7:0]`` and ``scan_out[7:0]``. ``scan_mode`` selects test mode and bypasses the reset synchronizers; ``scan_en`` selects shift. All three clocks run at 25 MHz from one tester source during shift. In capture, only one domain's clock may pulse in each capture cycle. Outside the tester, ``scan_mode``, ``scan_en`` and ``scan_in[7:0]`` are held low; the functional and memory-test constraints assume it.
