@@ -275,7 +275,7 @@ Power grid
 
 The grid has Metal1 followpin rails, horizontal Metal5 straps and vertical TopMetal1 straps (6 um wide, 90 um pitch), which carry the block's supply pins. TopMetal2 is not used. Each macro row gets a 5.6 um VDD strap over its ``VDD!`` band and another over its ``VDDARRAY!`` band, each with a 5.6 um VSS strap 11.34 um away over the macro, so the SRAM supply pins, which rise on Metal4, are joined to the grid. The four rows give 44.8 um of Metal5 per rail over the macros, above the 24 um that keeps the spread from the middle taps under 12 mV at about 20 mA each. Between the macro rows narrower pairs (2.2 um, VDD and then VSS one row above) lie at most 37.8 um apart.
 
-Every Metal5 strap runs the full length of the core and is centred on a Metal1 rail of its own supply. The rails reach TopMetal1 through via stacks wherever they cross a TopMetal1 strap, and a stack passes Metal5 on its way; centred so, a strap up to 5.9 um wide stays clear of the other supply's stacks, which stand 3.78 um away. Run fp9 placed the straps without regard to the rails, and about 2,000 via stacks and landing pads of one supply overlapped a Metal5 strap of the other, which sign-off's routing and LVS checks found as VDD-VSS shorts. The Metal5 straps form a grid of their own in pdngen, which does not see the other grid's shapes, so the floorplan stage ends with a check (``flow/pdn_check.tcl``) that fails on any supply via or patch overlapping a strap or rail of the other supply, on Metal2 to TopMetal1. On run fp9's grid it reports 2,156 overlaps and fails; on the same floorplan with the rail-centred straps it reports none, and every macro keeps 136 Metal4-to-Metal5 vias on each supply.
+Every Metal5 strap runs the full length of the core and is centred on a Metal1 rail of its own supply. The rails reach TopMetal1 through via stacks wherever they cross a TopMetal1 strap, and a stack passes Metal5 on its way; centred so, a strap up to 5.9 um wide stays clear of the other supply's stacks, which stand 3.78 um away. Run fp9 placed the straps without regard to the rails, and about 2,000 via stacks and landing pads of one supply overlapped a Metal5 strap of the other, which sign-off's routing and LVS checks found as VDD-VSS shorts. The Metal5 straps form a grid of their own in pdngen, which does not see the other grid's shapes, so the floorplan stage ends with a check (``flow/pdn_check.tcl``, run by ``flow/pdn_vias.tcl``) that fails on any supply via or patch overlapping a strap or rail of the other supply, on Metal2 to TopMetal1. On run fp9's grid it reports 2,156 overlaps and fails; on the same floorplan with the rail-centred straps it reports none, and every macro keeps 136 Metal4-to-Metal5 vias on each supply. Where a strap crosses a TopMetal1 strap, the rail beneath it reaches TopMetal1 twice, by its own stack and by the strap's via, and their TopVia1 cuts overlap (sign-off's DRC of run fp9: 4,218 TopVia1 width and 4,056 TopVia1 spacing markers, with 243 Metal5 spacing markers between misplaced straps and landing pads). ``flow/pdn_vias.tcl`` removes the rail stack's TopVia1 array at such crossings, so the rail reaches TopMetal1 through the strap, and the check also fails on two via arrays of one supply closer than 0.42 um on any cut layer: 977 such pairs on run fp9's grid, 2,120 on the rail-centred grid before the removal and none after it.
 
 The chip taps each rail at five points along the length, at x = (2k + 1) L / 10. The static drop limit is 2% at 1.25 times the full-load power, which is 1.6% (19.2 mV) at the workload's own power, because static drop is linear in current.
 
