@@ -6,6 +6,9 @@
 # tree shallow, but not into the ring and TAP domains, whose clocks never run with it at speed.
 set_false_path -setup -from [get_ports scan_mode] ;# static in every mode
 set_false_path -setup -from [get_ports scan_en] -to [get_clocks {ring_clk jtag_tck}] ;# shifts only at 40 ns
+# The chain inputs feed only scan data pins. Chain 0 starts in the ring domain, and run fp10's
+# repair at global route stalled on that path (-0.611 ns) ahead of every functional one.
+set_false_path -setup -from [get_ports {scan_in[*]}] -to [get_clocks {ring_clk jtag_tck}] ;# shifts only at 40 ns
 
 # fanout
 # The cell library's fanout limit of 8, which sign-off holds every net to, reaches the flow's repair
