@@ -67,3 +67,8 @@ Script                          Result
 ``make views`` wrote the hand-off views from this layout (GDS, abstract LEF, slow and fast Liberty models, netlist, SPEF, the four modes' constraints and the chain definition). The SPEF and the timing models were written before the net was renamed and still carry ``sram_clock_root``.
 
 The first four-state simulation of the final netlist failed: ``scan_out[7]`` was unknown, because the last flop of that chain holds ring data that has no reset by design. The check now leaves ``scan_out`` out, with that reason in the testbench, and passes. The routed grid shows the layers check's old reader of routed wires failing on a routed database (``getShapes``), which was replaced by the wire decoder.
+
+Second whole run, with ``--record``
+-----------------------------------
+
+``signoff run --record`` ran again on the same layout, with the stale crossing entry gone and the pending rows of the first run. Every group that passed before passed again, crossings included (15 of 15). The DRC's back-end deck, which had not finished in the first run, reported 8,517 markers, all on the power grid: 4,218 TV1.a (TopVia1 width) and 4,056 TV1.b (TopVia1 spacing), where a rail's via stack and a Metal5 strap's own via both put TopVia1 cuts at one TopMetal1 crossing, and 243 M5.b (Metal5 spacing) between rail landing pads and straps placed off the rails. The front-end, wells and four further decks reported no marker. Two decks, with the well and latch-up rules, were still running after about 90 min when the session had to end, so this run too wrote no ``runs/signoff.csv``. Run ``fp10`` (``fp10.rst``) rebuilt the grid for the short and the Metal5 markers; the TopVia1 fix came after it.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run that decided something, newest last. WNS, TNS and hold are for the func mode at the slow corner with placement parasitics and ideal clocks, unless the stage says otherwise. After routing they are sign-off's, with extracted parasitics and the clock tree. Overflow is global placement's routability estimate, as the share of overflowed tiles, and after routing global route's overflow count. DRC after routing is the router's marker count, with the sign-off routing shorts in parentheses. Area is the standard-cell area after the stage, without the macros. DRC is n/a until a run is routed.
+Every run that decided something, newest last. WNS, TNS and hold are for the func mode at the slow corner with placement parasitics and ideal clocks, unless the stage says otherwise. After routing they are sign-off's, with extracted parasitics and the clock tree, unless the stage names the flow's own final report. Overflow is global placement's routability estimate, as the share of overflowed tiles, and after routing global route's overflow count. DRC after routing is the router's marker count, with the sign-off routing shorts in parentheses. Area is the standard-cell area after the stage, without the macros. DRC is n/a until a run is routed.
 
 ========== ================= ======== ============ ========= ========== ===== ============ ====================
 Run        Stage reached     WNS (ns) TNS (ns)     hold (ns) Overflow   DRC   Area (um2)   Record
@@ -22,4 +22,5 @@ fp7        placement repair  -1.847   -92.6        -0.447    7.0%       n/a   1,
 fp8        placement repair  -0.632   -5.9         -0.573    6.8%       n/a   1,300,375    ``fp4-8.rst``
 fp9        placement repair  +0.106   0.0          -0.442    4.6%       n/a   1,293,032    ``fp9.rst``
 fp9        GDS, sign-off     -0.539   -5.2         -0.166    0          0 (1) 1,407,483    ``fp9.rst``
+fp10       GDS, flow report  -0.35    -3.29        n/a       0          0 (0) 1,405,799    ``fp10.rst``
 ========== ================= ======== ============ ========= ========== ===== ============ ====================

@@ -1,0 +1,34 @@
+Run fp10: power grid rebuilt on the rails, clock fanout split
+============================================================
+
+Run ``fp10`` took the frozen RTL from synthesis to GDS with ``make final`` on eight threads, with three changes against ``fp9``: the Metal5 straps centred on rails of their own supply and the grid check after the grid step (``flow/pdn.tcl``, ``flow/pdn_check.tcl``), a leaf buffer beside each macro on the SRAM clock branch and clock nets over eight loads split behind new buffers (``flow/cts.tcl``), and a fanout limit of 8 in the flow's constraints. The TopVia1 fix (``flow/pdn_vias.tcl``) and the flow's false path from ``scan_in`` came after the run had passed the grid step, so this run still has the doubled TopVia1 arrays at every strap crossing.
+
+Why: sign-off of ``fp9`` found a VDD-VSS short in the routing and LVS checks. The grid check, run on ``fp9``'s floorplan database, found 2,156 places where a rail's via stack or its Metal5 landing pad of one supply overlaps a Metal5 strap of the other; the DRC's back-end deck, which finished only in the recorded run of ``fp9``, found 4,218 TopVia1 width markers, 4,056 TopVia1 spacing markers and 243 Metal5 spacing markers, all on the grid.
+
+Grid
+----
+
+The grid step reported ``PDN overlaps: 0``. Every macro keeps 136 Metal4-to-Metal5 vias on each supply (68 pins per strap, two straps per supply), counted on the same floorplan outside the flow.
+
+Placement and clock tree
+------------------------
+
+Synthesis is unchanged: 75,763 cells. After the placement repair stage every mode meets the core clock at the slow corner with placement parasitics and ideal clocks (WNS +0.104 ns, TNS 0 in func, shift, capture and mbist).
+
+The tree step split four clock nets (``FLW-0941``), each of 16 loads over two buffers: the root nets of the three input banks' read clocks and of a tracker's commit clock. The SRAM branch now ends in 15 leaf buffers. Three delay stages went ahead of the register tree's root (one in ``fp9``)::
+
+    lead  slow against the mean 0.990 to 1.058 ns, against the earliest register 0.542 to 0.610 ns
+    lead  fast against the mean 0.474 to 0.531 ns, against the earliest register 0.261 to 0.318 ns
+
+Hold repair after the tree inserted 289 buffers (372 in ``fp9``).
+
+Global route finished with no overflow (7.17 m of wire, 30.9% of the resources). Its repair found 212 slew and 67 capacitance violations and inserted 346 buffers; setup repair stopped at -0.611 ns on ``scan_in[0]`` into the ring-domain flop that leads chain 0, a path that sign-off does not time at the core clock's speed (now false for setup in the flow's constraints), and hold repair left -0.048 ns at ``in_bank_2.pin_address[0]``.
+
+Detailed routing ended with 0 violations and 5.52 m of wire after 39 min 42 s on eight threads (6.2 GB), with no antenna violation left. The routed layout has 52% utilization (2,163,136 um2 of cells and macros, the flow's figure).
+
+The flow's own final report (slow corner, its extraction) reads WNS -0.35 ns and TNS -3.29 ns (``fp9``: -0.26 and -0.68), 66 slew violations (55), 48 capacitance violations (48) and 3 fanout violations (15), all of slew and capacitance still at SRAM ``A_DIN`` and ``A_DOUT`` pins. The register clock arrivals spread from 3.367 to 4.143 ns at the slow corner, wider than in ``fp9``, and the split clock nets and the flow's fanout limit did not shorten the slowest paths.
+
+Sign-off, in part
+-----------------
+
+``signoff run --only routing`` on this layout: 6 of 7 items pass, and the one that fails is the pending row for ``fp9``'s short, which has nothing left to cover and was removed. There is no short and no spacing marker.
