@@ -32,3 +32,5 @@ Sign-off, in part
 -----------------
 
 ``signoff run --only routing`` on this layout: 6 of 7 items pass, and the one that fails is the pending row for ``fp9``'s short, which has nothing left to cover and was removed. There is no short and no spacing marker.
+
+The layout picture (``placement.png``, cell density of the routed layout in 20 um bins, SRAMs in green; written by ``scripts/placement_dump.tcl`` and ``scripts/placement_picture.py``) is of this run.

@@ -2,7 +2,7 @@
 
 Jacksnipe-AJ is the interference mitigation unit of one band of a multi-frequency GNSS receiver. It takes 12-bit complex samples at 24 Msps, removes swept jammers with two chirp trackers, narrowband tones with two adaptive notch sections and the remaining narrowband power with a 256-point FFT excision stage, and sends the cleaned samples on at the same rate with a constant latency. It is built in IHP SG13G2 at 144 MHz with fifteen 64x64 SRAMs, full scan and memory BIST through an IEEE 1149.1 TAP.
 
-![routed layout, cell density in grey and SRAMs in green](runs/placement.png)
+![routed layout of run fp10, cell density in grey and SRAMs in green](runs/placement.png)
 
 The design is not signed off. The RTL is frozen and run `fp9` took it to a routed GDS; its whole `signoff run` left misses in routing and LVS (supply shorts from the power grid), DRC (8,517 TopVia1 and Metal5 markers on the power grid), setup and hold, electrical limits at the SRAM pins, and clock-pin slew behind the SRAM read clock gates. Run `fp10` rebuilt the grid with the Metal5 straps on their own supply's rails: its routing check passes, and the TopVia1 fix that followed it is not yet in a routed layout. Each open item stands in `signoff/pending` with its figure, and `runs/fp9.rst` and `runs/fp10.rst` describe them. Flat timing across a hierarchy does not apply, because the block is one level.
 
