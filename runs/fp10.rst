@@ -31,6 +31,10 @@ The flow's own final report (slow corner, its extraction) reads WNS -0.35 ns and
 Sign-off, in part
 -----------------
 
+Only the two checks that ``fp9`` failed on the grid were run on this layout; the rest of ``signoff run`` was not run on it.
+
 ``signoff run --only routing`` on this layout: 6 of 7 items pass, and the one that fails is the pending row for ``fp9``'s short, which has nothing left to cover and was removed. There is no short and no spacing marker.
 
 The layout picture (``placement.png``, cell density of the routed layout in 20 um bins, SRAMs in green; written by ``scripts/placement_dump.tcl`` and ``scripts/placement_picture.py``) is of this run.
+
+``signoff run --only lvs`` on this layout (818 s): 10 of 11 items pass, and the one that fails is the pending row for ``fp9``'s short, which was removed as well. The layout matches the netlist with the SRAMs as black boxes.

@@ -4,7 +4,7 @@ Jacksnipe-AJ is the interference mitigation unit of one band of a multi-frequenc
 
 ![routed layout of run fp10, cell density in grey and SRAMs in green](runs/placement.png)
 
-The design is not signed off. The RTL is frozen and run `fp9` took it to a routed GDS; its whole `signoff run` left misses in routing and LVS (supply shorts from the power grid), DRC (8,517 TopVia1 and Metal5 markers on the power grid), setup and hold, electrical limits at the SRAM pins, and clock-pin slew behind the SRAM read clock gates. Run `fp10` rebuilt the grid with the Metal5 straps on their own supply's rails: its routing check passes, and the TopVia1 fix that followed it is not yet in a routed layout. Each open item stands in `signoff/pending` with its figure, and `runs/fp9.rst` and `runs/fp10.rst` describe them. Flat timing across a hierarchy does not apply, because the block is one level.
+The design is not signed off. The RTL is frozen and run `fp9` took it to a routed GDS; its whole `signoff run` left misses in routing and LVS (supply shorts from the power grid), DRC (8,517 TopVia1 and Metal5 markers on the power grid), setup and hold, electrical limits at the SRAM pins, and clock-pin slew behind the SRAM read clock gates. Run `fp10` rebuilt the grid with the Metal5 straps on their own supply's rails: its routing and LVS checks pass (`signoff run --only routing`, `--only lvs`), and the TopVia1 fix that followed it is not yet in a routed layout. Each open item stands in `signoff/pending` with its figure, and `runs/fp9.rst` and `runs/fp10.rst` describe them. Flat timing across a hierarchy does not apply, because the block is one level.
 
 ## Targets
 
