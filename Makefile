@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	SRAM_LIB_DIR=$(VIEWS)
 
 .PHONY: ci synth floorplan place place-timing place-report place-picture early check-floorplan check-chains chains scan-shift clean \
-	final final-report signoff own-checks reset-four-state check-layout bist-power views
+	final final-report eco-stage signoff own-checks reset-four-state check-layout bist-power views
 
 ci:
 	python3 -m unittest discover -s model
@@ -96,7 +96,7 @@ check-floorplan:
 clean:
 	rm -rf $(WORK)
 
-# scan chains on the placed database, or on the final one with SCAN_DATABASE=$(RESULTS)/6_final.odb
+# scan chains on the placed database, or on the final one with SCAN_DATABASE=$(FINAL)
 SCAN_DATABASE ?= $(PLACED)
 CHAINS := $(WORK)/jacksnipe_chains.tsv
 
@@ -109,17 +109,33 @@ chains:
 scan-shift: chains
 	scripts/scan_shift.sh $(SCAN_DATABASE) $(CHAINS) $(WORK)/scan_shift
 
-# clock tree, routing and finishing
-FINAL := $(RESULTS)/6_final.odb
+# clock tree, routing and finishing, then post-route repair on extracted parasitics
+# (flow/eco.tcl) as the flow variant "eco": the stock final report and GDS steps run again on its
+# 6_1_fill.odb, and its 6_final.odb and 6_final.gds are the signed-off layout. eco-stage restarts
+# the repair from the routed base layout.
+ECO_RESULTS := $(WORK)/results/ihp-sg13g2/jacksnipe/eco
+ECO_REPORTS := $(WORK)/reports/ihp-sg13g2/jacksnipe/eco
+FINAL := $(ECO_RESULTS)/6_final.odb
 
 final: place-timing
 	$(ORFS) finish
+	$(MAKE) --no-print-directory eco-stage
 	$(MAKE) --no-print-directory final-report
 
-# clock lead, skew, clock-pin slew and hold cells of the final layout, one corner a session
-final-report: $(foreach corner,slow fast typ,$(REPORTS)/6_clock_$(corner).txt)
+eco-stage:
+	mkdir -p $(ECO_RESULTS)
+	rm -f $(ECO_RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_source.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_source.sdc
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -f $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/5_eco_source.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
-$(REPORTS)/6_clock_%.txt: $(FINAL)
+# clock lead, skew, clock-pin slew and hold cells of the final layout, one corner a session
+final-report: $(foreach corner,slow fast typ,$(ECO_REPORTS)/6_clock_$(corner).txt)
+
+$(ECO_REPORTS)/6_clock_%.txt: $(FINAL)
 	DATABASE=$< CORNER=$* VIEWS=$(VIEWS) openroad -no_splash -exit scripts/clock_report.tcl > $@.partial
 	mv $@.partial $@
 
@@ -149,12 +165,12 @@ HANDOFF := $(WORK)/handoff
 views: final
 	mkdir -p $(HANDOFF)
 	for corner in slow fast; do \
-	  $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
-	  cp $(RESULTS)/jacksnipe_$$corner.lib $(HANDOFF)/; \
+	  $(ORFS) FLOW_VARIANT=eco do-generate_abstract CORNERS=$$corner || exit 1; \
+	  cp $(ECO_RESULTS)/jacksnipe_$$corner.lib $(HANDOFF)/; \
 	done
-	cp $(RESULTS)/jacksnipe.lef $(RESULTS)/6_final.spef $(HANDOFF)/
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/jacksnipe.gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/jacksnipe.v
+	cp $(ECO_RESULTS)/jacksnipe.lef $(ECO_RESULTS)/6_final.spef $(HANDOFF)/
+	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/jacksnipe.gds
+	cp $(ECO_RESULTS)/6_final.v $(HANDOFF)/jacksnipe.v
 	for mode in $(MODES); do \
 	  DATABASE=$(FINAL) VIEWS=$(VIEWS) MODE=$$mode OUTPUT=$(HANDOFF)/jacksnipe_$$mode.sdc \
 	    MODE_SDC="$$(case $$mode in func) echo $(func_SDC);; shift) echo $(shift_SDC);; \

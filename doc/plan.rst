@@ -279,6 +279,17 @@ Every Metal5 strap runs the full length of the core and is centred on a Metal1 r
 
 The chip taps each rail at five points along the length, at x = (2k + 1) L / 10. The static drop limit is 2% at 1.25 times the full-load power, which is 1.6% (19.2 mV) at the workload's own power, because static drop is linear in current.
 
+Post-route repair
+-----------------
+
+Placement and global-route parasitics under-read two kinds of wire: those from the logic to the SRAM data and BIST pins, which run up to 140 um around a macro to pins on its far edge, and the read-data wires from ``A_DOUT``. Run fp10's routed layout, judged by sign-off, missed the slew limit on 92 pins at the slow corner, 90 of them SRAM inputs, and the 64 fF ``A_DOUT`` load on 80 pins, and missed hold by up to 0.183 ns at SRAM BIST data pins, none of which the flow's estimates showed. The flow's last stage (``flow/eco.tcl``, run by ``make final`` as the flow variant ``eco``) therefore repairs the routed layout on its own extracted parasitics, at both corners:
+
+- every pin that misses a slew or load limit with the extracted wires, and every SRAM input whose transition comes within 20% of its slow-corner limit (sign-off also holds it to the typical corner's, 0.8 times that), gets a buffer of its own beside it; an output with too much load drives only a buffer at the output, which takes over its loads. ``repair_design`` alone sizes new nets by wire-load models at this point and left these pins as they were;
+- ``repair_design``, then setup and hold repair (hold with the flow's 0.05 ns margin);
+- legalization of the new and resized cells only, with every other cell locked;
+- incremental global route for the changed nets, then detailed routing of every net inside its guides (the router misreads its own wires when it reads a routed database back: ``DRT-1010`` on untouched SRAM and port nets), antenna repair, fill, and the stock final report and GDS.
+
+
 Size
 ----
 

@@ -38,3 +38,12 @@ Only the two checks that ``fp9`` failed on the grid were run on this layout; the
 The layout picture (``placement.png``, cell density of the routed layout in 20 um bins, SRAMs in green; written by ``scripts/placement_dump.tcl`` and ``scripts/placement_picture.py``) is of this run.
 
 ``signoff run --only lvs`` on this layout (818 s): 10 of 11 items pass, and the one that fails is the pending row for ``fp9``'s short, which was removed as well. The layout matches the netlist with the SRAMs as black boxes.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/jacksnipe.toml --record`` ran on this layout with the constraints of the current tree (scan inputs held low in func and mbist, register-to-D paths untimed for hold in shift mode), started at 17:53. Groups that pass: lock, design, size, structure, bench, antenna, equiv, coverage (lines 99.6%, branches 92.6%), crossings (15 of 15), placement, grid, gatesim (24 of 24), macros, parasitics, power, mutants, corners, exceptions, constrained, sdc, routing, ir, rtl and lvs (10 of 10). Three timing groups stay open:
+
+- slack, 60 of 78 items: setup -0.311 ns in func at the slow corner, 6 of 19,493 endpoints, the worst from ``u_mbist.bus_active`` through a hold delay cell (0.64 ns) and two long wires into ``ola_bank_0.u_sram.read_issued``; ``jtag_tdo`` output setup -0.112 ns in func, shift and capture; hold -0.183 ns (slow), -0.132 ns (typical), -0.118 ns (fast, 26 endpoints) at SRAM BIST data pins, such as ``spec_bank_b1.u_sram.u_macro/A_BIST_DIN[19]``, in all four modes (from the run's timing tables). In mbist the worst setup endpoint is ``jtag_tdo`` (6 endpoints miss). The shift mode's 82 hold misses between clock domains into D pins are gone (worst shift hold is now the SRAM pins').
+- electrical, 13 of 37 items: slew over the limit on 92 pins at the slow corner (90 SRAM inputs; the worst is a gate output at 3.23 ns against 2.507), 25 at the typical corner (``ola_bank_0`` ``A_DIN[20]`` 0.725 ns against 0.476) and 4 at the fast corner; ``A_DOUT`` load over 64 fF on 80 pins (slow, up to 122.1 fF). No fanout miss is left (fp9: up to 21).
+- clocks, 40 of 44 items: clock-pin slew at the typical corner 257.6 ps (limit 150) at ``spec_bank_b0.u_sram.read_issued``, 2 of 8,698 pins, in every mode.

@@ -23,5 +23,7 @@ fp8        placement repair  -0.632   -5.9         -0.573    6.8%       n/a   1,
 fp9        placement repair  +0.106   0.0          -0.442    4.6%       n/a   1,293,032    ``fp9.rst``
 fp9        GDS, sign-off     -0.539   -5.2         -0.166    0          0 (1) 1,407,483    ``fp9.rst``
 fp10       GDS, flow report  -0.35    -3.29        n/a       0          0 (0) 1,405,799    ``fp10.rst``
+fp10       GDS, sign-off     -0.311   -0.438       -0.183    0          0 (0) 1,405,799    ``fp10.rst``
 fp11       global route      +0.095   0.0          n/a       2          n/a   1,412,576    ``fp11.rst``
+fp12       GDS, flow report  -0.19    -2.78        n/a       0          0     1,405,754    ``fp12.rst``
 ========== ================= ======== ============ ========= ========== ===== ============ ====================

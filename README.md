@@ -4,30 +4,30 @@ Jacksnipe-AJ is the interference mitigation unit of one band of a multi-frequenc
 
 ![routed layout of run fp10, cell density in grey and SRAMs in green](runs/placement.png)
 
-The design is not signed off. The RTL is frozen and run `fp9` took it to a routed GDS; its whole `signoff run` left misses in routing and LVS (supply shorts from the power grid), DRC (8,517 TopVia1 and Metal5 markers on the power grid), setup and hold, electrical limits at the SRAM pins, and clock-pin slew behind the SRAM read clock gates. Run `fp10` rebuilt the grid with the Metal5 straps on their own supply's rails: its routing and LVS checks pass (`signoff run --only routing`, `--only lvs`), and the TopVia1 fix that followed it is not yet in a routed layout. Each open item stands in `signoff/pending` with its figure, and `runs/fp9.rst` and `runs/fp10.rst` describe them. Flat timing across a hierarchy does not apply, because the block is one level.
+The design is not signed off. The RTL is frozen. Run `fp10` (routed, with the power grid on its own rails) had the whole `signoff run` on the current constraints: every group passes except slack (setup -0.311 ns on 6 endpoints, `jtag_tdo` -0.112 ns, hold -0.183 ns at SRAM BIST data pins), electrical (slew at SRAM inputs, load at SRAM `A_DOUT`), clock-pin slew behind one SRAM read clock gate, and DRC, whose back-end deck found 12,720 TopVia1 markers on the doubled via arrays at strap crossings, which the flow removes from run `fp11` on; two of the kit's extra DRC decks had not finished after four hours, so `runs/signoff.csv` is not written yet. Run `fp12` is the committed flow from global placement; its routed layout goes through the post-route repair stage on extracted parasitics (`flow/eco.tcl`), whose signed-off figures are not measured yet. Each open item stands in `signoff/pending` with its figure, and `runs/fp10.rst` and `runs/fp12.rst` describe them. Flat timing across a hierarchy does not apply, because the block is one level.
 
 ## Targets
 
-Figures from run `fp9` (routed, slow corner, extracted parasitics, as `signoff run` measured them) unless the row names another source.
+Figures from `signoff run` on a routed layout (slow corner, extracted parasitics) of the run that the row names.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, func | 144 MHz (6.944 ns), slow corner | setup WNS -0.539 ns on 27 endpoints (missed); +0.106 ns after placement | `fp9` |
-| MBIST | 144 MHz | as func (missed) | `fp9` |
-| Scan shift and capture | 25 MHz | setup met; hold -1.944 ns in shift on paths between domains into data pins (missed) | `fp9` |
-| Hold | 50 ps uncertainty, both corners | -0.166 ns at SRAM address pins (missed) | `fp9` |
+| Core clock, func | 144 MHz (6.944 ns), slow corner | setup WNS -0.311 ns on 6 endpoints (missed); +0.104 ns after placement | `fp10` whole run |
+| MBIST | 144 MHz | setup -0.112 ns on 6 endpoints, the worst `jtag_tdo`; hold as func (missed) | `fp10` whole run |
+| Scan shift and capture | 25 MHz | setup met; hold -0.183 ns at SRAM BIST data pins, as in func (missed); `jtag_tdo` -0.112 ns | `fp10` whole run |
+| Hold | 50 ps uncertainty, both corners | -0.183 ns slow, -0.118 ns fast at SRAM BIST data pins (missed) | `fp10` whole run |
 | Latency | constant, at most 2,600 cycles | 2,251 cycles in every run, spread 0 | bench, twelve runs |
 | Throughput | one sample in six cycles | 6.0 cycles | bench run `workload` |
 | Cells | about 33,000 | 71,052 logic cells at `TRACKERS` = 2 | `fp9` synthesis |
 | Outline | 5:1, 52% utilization, fixed at RTL freeze | 4,592.70 x 918.54 um (4.219 mm2), 52.4% | `fp9` |
 | Edges, layers | west and east pins, Metal1 to TopMetal1 | 97 ports on the west and east edges, nothing on TopMetal2 | `fp9`, floorplan check |
 | Scan | eight chains within 1%, lockups at domain crossings only | 8 chains of 1,087 flops, 2 lockup latches | `fp9`, chain check |
-| SRAM clock lead | 0.9 to 1.3 ns slow, at least 0.45 ns fast | 1.00 to 1.04 ns slow, 0.47 to 0.50 ns fast (against the mean register arrival) | `fp9` |
+| SRAM clock lead | 0.9 to 1.3 ns slow, at least 0.45 ns fast | 0.990 to 1.058 ns slow, 0.474 to 0.531 ns fast (against the mean register arrival, the flow's clock step) | `fp10`, `fp12` |
 | Hold buffers | under 10% of cell area | 0.48% (412 cells) | `fp9` |
 | Supply taps | five per rail | five TopMetal1 sources per rail, given to the IR check | `fp9` |
 | IR drop | 2% at 1.25 times full load (1.6% at the workload) | 0.72% VDD, 0.75% VSS | `fp9` |
 | BIST power | below the workload's | 134.7 mW against 173.8 mW (typical corner) | `fp9`, `make bist-power` |
-| Test coverage | 90% lines and branches | 99.6% lines, 92.6% branches | `fp9` sign-off |
+| Test coverage | 90% lines and branches | 99.6% lines, 92.6% branches | `fp10` whole run |
 
 ## Layout of the repository
 
@@ -59,7 +59,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs the model's self-c
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | utilization, outline, halos, pin edges, macro orientation, scan flops and layers |
 | `make check-chains`, `make chains`, `make scan-shift` | chain check, chain definition and scan shift simulation of the placed (or `SCAN_DATABASE`) design |
-| `make final` | clock tree, routing, fill and GDS, and the clock report of each corner |
+| `make final` | clock tree, routing, fill and GDS, then the post-route repair on extracted parasitics (`flow/eco.tcl`, flow variant `eco`, whose GDS is the signed-off layout), and the clock report of each corner |
+| `make eco-stage` | the post-route repair alone, again from the routed base layout |
 | `make signoff` | `make final`, the whole `signoff run`, then the project's own checks on the final layout: hold-cell area and supply taps, four-state reset simulation, BIST power against the workload, floorplan check, chain check and scan shift simulation |
 | `make views` | hand-off views in `build/jacksnipe/handoff/`: GDS, abstract LEF, a Liberty model for each corner, netlist, SPEF, the constraints of each mode and the chain definition |
 
