@@ -35,7 +35,7 @@ Only the two checks that ``fp9`` failed on the grid were run on this layout; the
 
 ``signoff run --only routing`` on this layout: 6 of 7 items pass, and the one that fails is the pending row for ``fp9``'s short, which has nothing left to cover and was removed. There is no short and no spacing marker.
 
-The layout picture (``placement.png``, cell density of the routed layout in 20 um bins, SRAMs in green; written by ``scripts/placement_dump.tcl`` and ``scripts/placement_picture.py``) is of this run.
+The layout picture (``placement.png``) was of this run until run ``fp12`` replaced it.
 
 ``signoff run --only lvs`` on this layout (818 s): 10 of 11 items pass, and the one that fails is the pending row for ``fp9``'s short, which was removed as well. The layout matches the netlist with the SRAMs as black boxes.
 

@@ -22,4 +22,37 @@ The stage was first run on ``fp10``'s routed layout (four threads, at low priori
 - Setup repair resized 8 cells (TNS -3.286 to -0.466 ns; the worst path, from ``scan_in[0]``, was still timed in ``fp10``'s constraints); hold repair inserted 54 buffers (-0.213 to -0.008 ns after routing).
 - Detailed routing of ``fp10``'s existing wires stopped at once with ``DRT-1010`` (unsupported non-orthogonal wire) on untouched SRAM and port nets: the router misreads its own wires when it reads a routed database back. The stage therefore removes every signal wire (88,868) and routes all nets again inside their guides. That took 1 h 17 min on four threads (0 violations after about 60 iterations; a TopMetal1 short stood for some 30 of them), then three rounds of antenna repair, which left one antenna violation on one net.
 
-The run on ``fp12``'s layout found 179 pins to buffer, inserted 3 more buffers in ``repair_design``, resized 7 cells for setup and inserted 53 hold buffers; 243 cells were new, resized or moved and 440 nets touched. Its detailed routing was still running at this record's writing.
+Post-route repair on fp12
+-------------------------
+
+The stage on ``fp12``'s layout (``make eco-stage``, eight threads, started 20:12 beside the whole sign-off run of ``fp10``) found 179 pins to buffer, inserted 3 more buffers in ``repair_design``, resized 7 cells for setup and inserted 53 hold buffers; 243 cells were new, resized or moved and 440 nets touched, and all 88,789 signal routes were removed and routed again. Detailed routing ended with 0 violations; antenna repair left 11, 3, 1 and 1 nets after the first route and each of its three rounds, so one antenna violation (the router's check) stays. The stage's own extracted timing at the flow's two corners, before and after::
+
+    before   worst slack max -0.187   tns max -2.777   worst slack min -0.213
+    after    worst slack max -0.102   tns max -0.102   worst slack min -0.014
+
+After the stage the flow's check finds no slew violation (66 before, nearly all at SRAM inputs), 8 ``A_DOUT`` loads of 70 to 80 fF against 64 (51 before, up to 122 fF), and 4 fanout violations on placement buffers (up to 13 loads). Utilization is 52% (2,166,897 um2, 3,806 um2 more than the base layout). The stock final report on the repaired layout reads WNS -0.10 ns, TNS -0.10 ns, 1 setup and 2 hold violations, 0 slew, 8 capacitance and 4 fanout violations.
+
+The layout picture (``placement.png``, cell density of the routed layout in 20 um bins, SRAMs in green; written by ``scripts/placement_dump.tcl`` and ``scripts/placement_picture.py``) is of this run's repaired layout (``6_1_fill.odb`` of the ``eco`` variant).
+
+Sign-off, in part
+-----------------
+
+``signoff run --only timing`` on the repaired layout (``eco`` variant, 7 min 39 s), against the whole run of ``fp10`` before the stage:
+
+========================== ============================================== ===============================================
+Group                      fp12 after the repair                          fp10, whole run
+========================== ============================================== ===============================================
+slack                      68 of 78 items; setup -0.118 ns (7 endpoints,  60 of 78; setup -0.311 ns (6 endpoints),
+                           FFT carry registers), ``jtag_tdo`` -0.110 ns,  ``jtag_tdo`` -0.112 ns, hold -0.183 ns slow,
+                           hold -0.020 ns fast only (2 endpoints)         -0.118 ns fast (26 endpoints)
+electrical                 25 of 37; no slew miss; ``A_DOUT`` load on 27  13 of 37; slew on 92 pins; ``A_DOUT`` load on
+                           pins, up to 84.7 fF                            80 pins, up to 122.1 fF
+clocks                     40 of 44; 249.9 ps at one pin                  40 of 44; 257.6 ps at two pins
+parasitics, corners,       pass                                           pass
+constrained, sdc,
+exceptions
+========================== ============================================== ===============================================
+
+The ``A_DOUT`` loads left are read-data nets that were under the limit before the stage and grew when every net was routed again; the stage buffers only what misses before its own routing. The worst setup path is now in the FFT complex multiplier (``u_excision.u_fft.negate[3]`` to ``gen_complex[2].u_complex.real_carry[22]``).
+
+``signoff run --only routing,antenna,lvs`` on the repaired layout: the antenna check fails on one net, ``in_bank_0.fail`` on Metal3 at ``_076077_/A`` (ratio 218.44 against 200), the net that the stage's antenna rounds left.

@@ -2,9 +2,9 @@
 
 Jacksnipe-AJ is the interference mitigation unit of one band of a multi-frequency GNSS receiver. It takes 12-bit complex samples at 24 Msps, removes swept jammers with two chirp trackers, narrowband tones with two adaptive notch sections and the remaining narrowband power with a 256-point FFT excision stage, and sends the cleaned samples on at the same rate with a constant latency. It is built in IHP SG13G2 at 144 MHz with fifteen 64x64 SRAMs, full scan and memory BIST through an IEEE 1149.1 TAP.
 
-![routed layout of run fp10, cell density in grey and SRAMs in green](runs/placement.png)
+![routed layout of run fp12 after the post-route repair, cell density in grey and SRAMs in green](runs/placement.png)
 
-The design is not signed off. The RTL is frozen. Run `fp10` (routed, with the power grid on its own rails) had the whole `signoff run` on the current constraints: every group passes except slack (setup -0.311 ns on 6 endpoints, `jtag_tdo` -0.112 ns, hold -0.183 ns at SRAM BIST data pins), electrical (slew at SRAM inputs, load at SRAM `A_DOUT`), clock-pin slew behind one SRAM read clock gate, and DRC, whose back-end deck found 12,720 TopVia1 markers on the doubled via arrays at strap crossings, which the flow removes from run `fp11` on; two of the kit's extra DRC decks had not finished after four hours, so `runs/signoff.csv` is not written yet. Run `fp12` is the committed flow from global placement; its routed layout goes through the post-route repair stage on extracted parasitics (`flow/eco.tcl`), whose signed-off figures are not measured yet. Each open item stands in `signoff/pending` with its figure, and `runs/fp10.rst` and `runs/fp12.rst` describe them. Flat timing across a hierarchy does not apply, because the block is one level.
+The design is not signed off. The RTL is frozen. Run `fp10` (routed, with the power grid on its own rails) had the whole `signoff run` on the current constraints: every group passed except slack, electrical, clocks and DRC, whose back-end deck found 12,720 TopVia1 markers on the doubled via arrays at strap crossings, which the flow removes from run `fp11` on; two of the kit's extra DRC decks had not finished after four hours, so `runs/signoff.csv` is not written yet. Run `fp12` is the committed flow, now ending in a post-route repair stage on extracted parasitics (`flow/eco.tcl`). On its repaired layout `signoff run --only timing` leaves setup -0.118 ns on 7 endpoints, `jtag_tdo` -0.110 ns, hold -0.020 ns on 2 endpoints, `A_DOUT` load on 27 pins (up to 84.7 fF) and one clock pin at 249.9 ps of slew, and the antenna check fails on one net (ratio 218 against 200); DRC, LVS and the rest of the run have not been run on it. Each open item stands in `signoff/pending` with its figure, and `runs/fp10.rst` and `runs/fp12.rst` describe them. Flat timing across a hierarchy does not apply, because the block is one level.
 
 ## Targets
 
@@ -12,10 +12,10 @@ Figures from `signoff run` on a routed layout (slow corner, extracted parasitics
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, func | 144 MHz (6.944 ns), slow corner | setup WNS -0.311 ns on 6 endpoints (missed); +0.104 ns after placement | `fp10` whole run |
-| MBIST | 144 MHz | setup -0.112 ns on 6 endpoints, the worst `jtag_tdo`; hold as func (missed) | `fp10` whole run |
-| Scan shift and capture | 25 MHz | setup met; hold -0.183 ns at SRAM BIST data pins, as in func (missed); `jtag_tdo` -0.112 ns | `fp10` whole run |
-| Hold | 50 ps uncertainty, both corners | -0.183 ns slow, -0.118 ns fast at SRAM BIST data pins (missed) | `fp10` whole run |
+| Core clock, func | 144 MHz (6.944 ns), slow corner | setup WNS -0.118 ns on 7 endpoints (missed); +0.104 ns after placement | `fp12` after repair, `--only timing` |
+| MBIST | 144 MHz | setup -0.118 ns on 7 endpoints, as func (missed) | `fp12` after repair, `--only timing` |
+| Scan shift and capture | 25 MHz | setup met but `jtag_tdo` -0.110 ns; hold -0.020 ns at 2 SRAM BIST address pins, as in func (missed) | `fp12` after repair, `--only timing` |
+| Hold | 50 ps uncertainty, both corners | met at the slow corner; -0.020 ns fast on 2 SRAM BIST address pins (missed) | `fp12` after repair, `--only timing` |
 | Latency | constant, at most 2,600 cycles | 2,251 cycles in every run, spread 0 | bench, twelve runs |
 | Throughput | one sample in six cycles | 6.0 cycles | bench run `workload` |
 | Cells | about 33,000 | 71,052 logic cells at `TRACKERS` = 2 | `fp9` synthesis |
