@@ -287,7 +287,7 @@ Placement and global-route parasitics under-read two kinds of wire: those from t
 - every pin that misses a slew or load limit with the extracted wires, and every SRAM input whose transition comes within 20% of its slow-corner limit (sign-off also holds it to the typical corner's, 0.8 times that), gets a buffer of its own beside it; an output with too much load drives only a buffer at the output, which takes over its loads. ``repair_design`` alone sizes new nets by wire-load models at this point and left these pins as they were;
 - ``repair_design``, then setup and hold repair (hold with the flow's 0.05 ns margin);
 - legalization of the new and resized cells only, with every other cell locked;
-- incremental global route for the changed nets, then detailed routing of every net inside its guides (the router misreads its own wires when it reads a routed database back: ``DRT-1010`` on untouched SRAM and port nets), antenna repair, fill, and the stock final report and GDS.
+- incremental global route for the changed nets, then detailed routing of every net inside its guides (the router misreads its own wires when it reads a routed database back: ``DRT-1010`` on untouched SRAM and port nets), antenna repair, fill, and the database written before any further extraction (extraction drops the router's patch shapes), then the stock final report and GDS.
 
 
 Size

@@ -216,8 +216,11 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
+# Written before the extraction below, which drops the router's patch shapes from the wires (run
+# fp12's repaired layout, written after it, failed sign-off's routing check with 16,474 Metal2
+# minimum-area markers).
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
 eco_extract $spef
 eco_report "after repair"
 report_design_area
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

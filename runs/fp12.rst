@@ -55,4 +55,4 @@ exceptions
 
 The ``A_DOUT`` loads left are read-data nets that were under the limit before the stage and grew when every net was routed again; the stage buffers only what misses before its own routing. The worst setup path is now in the FFT complex multiplier (``u_excision.u_fft.negate[3]`` to ``gen_complex[2].u_complex.real_carry[22]``).
 
-``signoff run --only routing,antenna,lvs`` on the repaired layout: the antenna check fails on one net, ``in_bank_0.fail`` on Metal3 at ``_076077_/A`` (ratio 218.44 against 200), the net that the stage's antenna rounds left.
+``signoff run --only routing,antenna,lvs`` on the repaired layout: the antenna check fails on one net, ``in_bank_0.fail`` on Metal3 at ``_076077_/A`` (ratio 218.44 against 200), the net that the stage's antenna rounds left. The routing check fails: 16,474 Metal2, 2,155 Metal3 and 673 Metal4 minimum-area markers, 16 Metal2 spacing markers on one net (``_042078_``) and one Metal2 notch, with the check's note that no wire has a patch, since ``extract_parasitics`` drops them. The stage had written its database after its closing extraction; ``flow/eco.tcl`` now writes it before, which has not been rerun. LVS passes (10 of 10 items, 747 s).
