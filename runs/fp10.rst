@@ -47,3 +47,4 @@ Whole sign-off run
 - slack, 60 of 78 items: setup -0.311 ns in func at the slow corner, 6 of 19,493 endpoints, the worst from ``u_mbist.bus_active`` through a hold delay cell (0.64 ns) and two long wires into ``ola_bank_0.u_sram.read_issued``; ``jtag_tdo`` output setup -0.112 ns in func, shift and capture; hold -0.183 ns (slow), -0.132 ns (typical), -0.118 ns (fast, 26 endpoints) at SRAM BIST data pins, such as ``spec_bank_b1.u_sram.u_macro/A_BIST_DIN[19]``, in all four modes (from the run's timing tables). In mbist the worst setup endpoint is ``jtag_tdo`` (6 endpoints miss). The shift mode's 82 hold misses between clock domains into D pins are gone (worst shift hold is now the SRAM pins').
 - electrical, 13 of 37 items: slew over the limit on 92 pins at the slow corner (90 SRAM inputs; the worst is a gate output at 3.23 ns against 2.507), 25 at the typical corner (``ola_bank_0`` ``A_DIN[20]`` 0.725 ns against 0.476) and 4 at the fast corner; ``A_DOUT`` load over 64 fF on 80 pins (slow, up to 122.1 fF). No fanout miss is left (fp9: up to 21).
 - clocks, 40 of 44 items: clock-pin slew at the typical corner 257.6 ps (limit 150) at ``spec_bank_b0.u_sram.read_issued``, 2 of 8,698 pins, in every mode.
+- drc: the back-end deck found 12,720 TV1.a markers, all on the doubled TopVia1 arrays at strap crossings (the TV1.b and M5.b markers of ``fp9`` are gone with the rail-centred straps); front-end, wells and the extra decks 0, 1, 2, 3 and 5 found none. Extra deck 0 (well rules) took 3 h 4 min on one thread; extra deck 4 (latch-up rules, one thread) was still running after more than 4 h when the session ended, so the run did not finish and ``runs/signoff.csv`` was not written.

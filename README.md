@@ -4,7 +4,7 @@ Jacksnipe-AJ is the interference mitigation unit of one band of a multi-frequenc
 
 ![routed layout of run fp12 after the post-route repair, cell density in grey and SRAMs in green](runs/placement.png)
 
-The design is not signed off. The RTL is frozen. Run `fp10` (routed, with the power grid on its own rails) had the whole `signoff run` on the current constraints: every group passed except slack, electrical, clocks and DRC, whose back-end deck found 12,720 TopVia1 markers on the doubled via arrays at strap crossings, which the flow removes from run `fp11` on; two of the kit's extra DRC decks had not finished after four hours, so `runs/signoff.csv` is not written yet. Run `fp12` is the committed flow, now ending in a post-route repair stage on extracted parasitics (`flow/eco.tcl`). On its repaired layout `signoff run --only timing` leaves setup -0.118 ns on 7 endpoints, `jtag_tdo` -0.110 ns, hold -0.020 ns on 2 endpoints, `A_DOUT` load on 27 pins (up to 84.7 fF) and one clock pin at 249.9 ps of slew, and the antenna check fails on one net (ratio 218 against 200). Its routing check fails on about 19,000 minimum-area markers, because the stage wrote the database after an extraction that drops the router's patch shapes; the stage now writes it first, not yet rerun. LVS passes on it; DRC and the rest of the run have not been run on it. Each open item stands in `signoff/pending` with its figure, and `runs/fp10.rst` and `runs/fp12.rst` describe them. Flat timing across a hierarchy does not apply, because the block is one level.
+The design is not signed off. The RTL is frozen. Run `fp10` (routed, with the power grid on its own rails) had the whole `signoff run` on the current constraints: every group passed except slack, electrical, clocks and DRC, whose back-end deck found 12,720 TopVia1 markers on the doubled via arrays at strap crossings, which the flow removes from run `fp11` on; the kit's latch-up deck had not finished after four hours on one thread, so `runs/signoff.csv` is not written yet. Run `fp12` is the committed flow, now ending in a post-route repair stage on extracted parasitics (`flow/eco.tcl`). On its repaired layout `signoff run --only timing` leaves setup -0.118 ns on 7 endpoints, `jtag_tdo` -0.110 ns, hold -0.020 ns on 2 endpoints, `A_DOUT` load on 27 pins (up to 84.7 fF) and one clock pin at 249.9 ps of slew, and the antenna check fails on one net (ratio 218 against 200). Its routing check fails on about 19,000 minimum-area markers, because the stage wrote the database after an extraction that drops the router's patch shapes; the stage now writes it first, not yet rerun. LVS passes on it; DRC and the rest of the run have not been run on it. Each open item stands in `signoff/pending` with its figure, and `runs/fp10.rst` and `runs/fp12.rst` describe them. Flat timing across a hierarchy does not apply, because the block is one level.
 
 ## Targets
 
