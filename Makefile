@@ -164,7 +164,7 @@ HANDOFF := $(WORK)/handoff
 
 views: final
 	mkdir -p $(HANDOFF)
-	for corner in slow fast; do \
+	for corner in slow fast typ; do \
 	  $(ORFS) FLOW_VARIANT=eco do-generate_abstract CORNERS=$$corner || exit 1; \
 	  cp $(ECO_RESULTS)/jacksnipe_$$corner.lib $(HANDOFF)/; \
 	done

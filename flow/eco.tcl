@@ -98,12 +98,12 @@ proc eco_slow_macro_inputs {} {
   return $pins
 }
 
-proc eco_buffer_pins {buffer} {
+proc eco_buffer_pins {buffer extra} {
   set block [ord::get_db_block]
   set count 0
   set done {}
   set names [eco_violators]
-  foreach name [eco_slow_macro_inputs] {
+  foreach name [concat [eco_slow_macro_inputs] $extra] {
     if {$name ni $names} { lappend names $name }
   }
   foreach name $names {
@@ -135,14 +135,137 @@ proc eco_buffer_pins {buffer} {
   return $count
 }
 
-puts "ECO: [eco_buffer_pins sg13g2_buf_4] buffers at pins that miss a slew or load limit"
+# The TDO register changes on the falling edge of jtag_tck (IEEE 1149.1) and has 0.8 ns after that
+# edge at the specification's 18 ns output budget (design review DR-14). The tree builder hung its
+# clock inverter at the end of the jtag_tck tree, whose root sits 560 um east of the port: run fp12
+# clocked it 1.5 ns after the port against a mean of 1.07 ns at the other TAP registers, and the
+# output missed by 0.110 ns. Its inverter is fed from the port net itself, beside the register at
+# the west edge; the half-period paths into and out of the register keep about 19 ns of slack.
+proc eco_tdo_clock_tap {} {
+  set block [ord::get_db_block]
+  set tdo [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] {u_tap.jtag_tdo$*}] 0]
+  if {$tdo eq ""} { utl::error FLW 946 "ECO: no TDO register u_tap.jtag_tdo." }
+  set register [$block findInst $tdo]
+  set clock_net [[$register findITerm CLK] getNet]
+  set inverter ""
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal]} { set inverter [$iterm getInst] }
+  }
+  if {$inverter eq "" || ![string match sg13g2_inv_* [[$inverter getMaster] getName]]} {
+    utl::error FLW 947 "ECO: the TDO register's clock does not come from an inverter."
+  }
+  set port_net [[$block findBTerm jtag_tck] getNet]
+  set input [$inverter findITerm A]
+  set old_net [$input getNet]
+  if {$old_net eq $port_net} { return "already on the port net" }
+  $input disconnect
+  $input connect $port_net
+  # buffers of the old branch that now drive nothing
+  set removed {}
+  while {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
+    set loads 0
+    set driver ""
+    foreach iterm [$old_net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+    }
+    if {$loads > 0 || $driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+    set next [[$driver findITerm A] getNet]
+    lappend removed [$driver getName]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old_net
+    set old_net $next
+  }
+  return "[$inverter getName] moved to the jtag_tck port net; removed [llength $removed] idle buffers: $removed"
+}
+puts "ECO: TDO clock: [eco_tdo_clock_tap]"
+
+# Register and clock-gate clock pins whose transition exceeds 0.13 ns at the slow corner (sign-off
+# holds clock pins to 150 ps at the typical corner, about 0.185 ns at the slow one). In run fp12
+# they sat at the far end of long branch wires (up to 245 um from a 16x buffer that also drove four
+# leaf buffers): each such group gets a repeater of its own halfway along its wire.
+proc eco_clock_repeaters {buffer limit} {
+  set block [ord::get_db_block]
+  set groups [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [string match sg13g2_buf_* [$master getName]] || [string match sg13g2_inv_* [$master getName]]} continue
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq ""} continue
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew > $limit} { dict lappend groups [$net getName] $pin }
+    }
+  }
+  set count 0
+  dict for {name pins} $groups {
+    set net [$block findNet $name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} continue
+    set xy [$driver getAvgXY]
+    set x [lindex $xy 1]
+    set y [lindex $xy 2]
+    set sx 0
+    set sy 0
+    foreach pin $pins {
+      set xy [[sta::sta_to_db_pin $pin] getAvgXY]
+      set sx [expr {$sx + [lindex $xy 1]}]
+      set sy [expr {$sy + [lindex $xy 2]}]
+    }
+    set n [llength $pins]
+    set bx [ord::dbu_to_microns [expr {($x + $sx / $n) / 2}]]
+    set by [ord::dbu_to_microns [expr {($y + $sy / $n) / 2}]]
+    insert_buffer -buffer_cell $buffer -load_pins $pins -buffer_name eco_clock_buffer_$count \
+      -net_name eco_clock_net_$count -location [list $bx $by]
+    # insert_buffer appends a number to the names it is given: take the new net from a load pin
+    set new_net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+    if {$new_net eq "NULL" || [$new_net getName] eq $name} {
+      utl::error FLW 948 "ECO: no clock repeater on $name."
+    }
+    $new_net setSigType CLOCK
+    puts "ECO: clock repeater net [$new_net getName] from $name at ($bx, $by) for [lmap pin $pins { get_full_name $pin }]"
+    incr count
+  }
+  return $count
+}
+puts "ECO: [eco_clock_repeaters sg13g2_buf_8 0.13] clock repeaters"
+
+# SRAM data outputs whose load exceeds 70% of the 64 fF limit with the extracted wires. Rerouting
+# every net (below) moves loads by several fF: in run fp12, 27 A_DOUT nets that the first pass left
+# under the limit came out over it, up to 84.7 fF. A buffer at such an output takes all its loads.
+proc eco_loaded_macro_outputs {limit} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set net [get_nets -quiet -of_objects [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]]
+      if {$net eq ""} continue
+      set load 0
+      foreach scene [sta::scenes] {
+        set load [expr {max($load, [sta::Net_capacitance [sta::find_net [get_full_name $net]] $scene max])}]
+      }
+      if {$load > $limit} { lappend pins [$inst getName]/[[$iterm getMTerm] getName] }
+    }
+  }
+  return $pins
+}
+
+puts "ECO: [eco_buffer_pins sg13g2_buf_4 [eco_loaded_macro_outputs 44.8e-15]] buffers at pins that miss or near a slew or load limit"
 
 # slew, load and fanout, inside the Liberty limits by SLEW_MARGIN and CAP_MARGIN where set
 repair_design_helper
 
-# setup, then hold at both corners with HOLD_SLACK_MARGIN
-repair_timing_helper -setup
-repair_timing_helper -hold
+# Setup with 0.1 ns of margin and every cell size free, then hold with 0.1 ns at both corners.
+# Rerouting every net costs up to 0.07 ns against this session's figures: run fp12's repair, at
+# margins of 0 and 0.05 ns with footprint-matched sizing only, left setup at -0.118 ns and hold at
+# -0.020 ns in sign-off.
+log_cmd repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+log_cmd repair_timing -hold -setup_margin 0 -hold_margin 0.1 -verbose
 
 # Only new and resized cells move in legalization.
 set locked {}
@@ -202,8 +325,10 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
 detailed_route {*}$route_args
 set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas
+# Diodes for nets within 20% of a limit: in run fp12 three rounds without a margin left one net
+# (in_bank_0.fail, Metal3, ratio 218.44 against 200).
+while {[check_antennas] && $rounds < 4} {
+  repair_antennas -ratio_margin 20
   detailed_route {*}$route_args
   incr rounds
 }

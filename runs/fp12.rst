@@ -56,3 +56,20 @@ exceptions
 The ``A_DOUT`` loads left are read-data nets that were under the limit before the stage and grew when every net was routed again; the stage buffers only what misses before its own routing. The worst setup path is now in the FFT complex multiplier (``u_excision.u_fft.negate[3]`` to ``gen_complex[2].u_complex.real_carry[22]``).
 
 ``signoff run --only routing,antenna,lvs`` on the repaired layout: the antenna check fails on one net, ``in_bank_0.fail`` on Metal3 at ``_076077_/A`` (ratio 218.44 against 200), the net that the stage's antenna rounds left. The routing check fails: 16,474 Metal2, 2,155 Metal3 and 673 Metal4 minimum-area markers, 16 Metal2 spacing markers on one net (``_042078_``) and one Metal2 notch, with the check's note that no wire has a patch, since ``extract_parasitics`` drops them. The stage had written its database after its closing extraction; ``flow/eco.tcl`` now writes it before, which has not been rerun. LVS passes (10 of 10 items, 747 s).
+
+Whole sign-off run on the repaired layout
+-----------------------------------------
+
+``signoff run signoff/jacksnipe.toml --record`` on the same repaired layout (started 22:27, 20 min 2 s), with the kit's extra rule decks left out (``[decks] extra_rules = false``, the tool's release scope for a design of over 10,000 cells, which the tool notes in its DRC line). Every group ran. The tool's own lines::
+
+    OPEN  antenna      0 of 1 items passed, 237 s
+    OPEN  electrical   25 of 37 items passed, 524 s
+    OPEN  slack        68 of 78 items passed, 533 s
+    OPEN  clocks       40 of 44 items passed, 728 s
+    OPEN  routing      5 of 10 items passed, 1129 s
+    PASS  lvs          10 of 10 items passed, 1163 s
+    OPEN  drc          3 of 5 items passed, 1190 s
+    FAIL  record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL jacksnipe (not signed off): 23 passed; failed: record; open: routing, antenna, drc, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+
+Every other group passed: lock, design, size, bench, structure, equiv, crossings, coverage, placement, gatesim, mutants, grid, macros, power, parasitics, corners, constrained, exceptions, sdc, ir, rtl, goals. Slack, electrical and clocks gave the figures of the ``--only timing`` run above. DRC (main decks) found 2 Metal2 width markers (M2.a) and 6 Metal2 space markers (M2.b), at the places where the routing check finds the spacing and notch markers; the TopVia1 markers of ``fp10`` are gone. ``record`` failed only because the pending list still held a row for the record, which this run wrote (16 figures in ``runs/signoff.csv``, not compared); the tool asks for the row to be removed. Figures: setup slack -0.118 ns, hold slack -0.020 ns, 1,409,600 um2 of cells, 5.50 m of wire, 169.98 mW.

@@ -27,4 +27,5 @@ fp10       GDS, sign-off     -0.311   -0.438       -0.183    0          0 (0) 1,
 fp11       global route      +0.095   0.0          n/a       2          n/a   1,412,576    ``fp11.rst``
 fp12       GDS, flow report  -0.19    -2.78        n/a       0          0     1,405,754    ``fp12.rst``
 fp12 eco   GDS, flow report  -0.10    -0.10        n/a       0          0     1,409,560    ``fp12.rst``
+fp12 eco   GDS, sign-off     -0.118   -0.452       -0.020    0          0 (0) 1,409,600    ``fp12.rst``
 ========== ================= ======== ============ ========= ========== ===== ============ ====================

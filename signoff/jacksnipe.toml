@@ -148,3 +148,9 @@ reason = "in scan mode every reset comes from its port and changes only between 
 [power]
 sources.VDD = [["TopMetal1", 487.68, 459.27], ["TopMetal1", 1387.68, 459.27], ["TopMetal1", 2287.68, 459.27], ["TopMetal1", 3187.68, 459.27], ["TopMetal1", 4177.68, 459.27]]
 sources.VSS = [["TopMetal1", 477.68, 459.27], ["TopMetal1", 1377.68, 459.27], ["TopMetal1", 2277.68, 459.27], ["TopMetal1", 3177.68, 459.27], ["TopMetal1", 4167.68, 459.27]]
+
+# The kit's extra rule decks (wells, latch-up and the rest) are left out, as the sign-off tool's
+# release scope does for a design of over 10,000 cells; the tool prints this on every run. On run
+# fp10 the latch-up deck alone ran over 4 h on one thread (runs/fp10.rst).
+[decks]
+extra_rules = false
