@@ -2,9 +2,9 @@
 
 Jacksnipe-AJ is the interference mitigation unit of one band of a multi-frequency GNSS receiver. It takes 12-bit complex samples at 24 Msps, removes swept jammers with two chirp trackers, narrowband tones with two adaptive notch sections and the remaining narrowband power with a 256-point FFT excision stage, and sends the cleaned samples on at the same rate with a constant latency. It is built in IHP SG13G2 at 144 MHz with fifteen 64x64 SRAMs, full scan and memory BIST through an IEEE 1149.1 TAP.
 
-![routed layout of run fp12 after the post-route repair, cell density in grey and SRAMs in green](runs/placement.png)
+![routed layout of run fp13 (after the post-route repair), cell density in grey and SRAMs in green](runs/placement.png)
 
-The design is not signed off. The RTL is frozen. Run `fp10` (routed, with the power grid on its own rails) had the whole `signoff run` on the current constraints: every group passed except slack, electrical, clocks and DRC, whose back-end deck found 12,720 TopVia1 markers on the doubled via arrays at strap crossings, which the flow removes from run `fp11` on; the kit's latch-up deck had not finished after four hours on one thread, so `runs/signoff.csv` is not written yet. Run `fp12` is the committed flow, now ending in a post-route repair stage on extracted parasitics (`flow/eco.tcl`). On its repaired layout `signoff run --only timing` leaves setup -0.118 ns on 7 endpoints, `jtag_tdo` -0.110 ns, hold -0.020 ns on 2 endpoints, `A_DOUT` load on 27 pins (up to 84.7 fF) and one clock pin at 249.9 ps of slew, and the antenna check fails on one net (ratio 218 against 200). Its routing check fails on about 19,000 minimum-area markers, because the stage wrote the database after an extraction that drops the router's patch shapes; the stage now writes it first, not yet rerun. LVS passes on it; DRC and the rest of the run have not been run on it. Each open item stands in `signoff/pending` with its figure, and `runs/fp10.rst` and `runs/fp12.rst` describe them. Flat timing across a hierarchy does not apply, because the block is one level.
+The design is not signed off. The RTL is frozen. Run `fp13` (the committed flow: `fp12`'s routed layout, then the post-route repair stage `flow/eco.tcl`) had the whole `signoff run --record` in all four modes: every group passes except slack (setup -0.083 ns on 7 FFT endpoints at the slow corner, hold -0.003 ns on one SRAM BIST address pin at the fast corner), electrical (one SRAM input slew at 0.604 ns against 0.595, two loads over their limits) and one Metal5 short between VDD and an SRAM BIST net, which the routing check and LVS both report. Antenna, clocks (including the `jtag_tdo` budget) and the main DRC decks pass. The kit's extra DRC decks (wells, latch-up and others) are left out of the run by the sign-off tool's release setting for designs of over 10,000 cells (`[decks] extra_rules = false`); on run `fp10` they found nothing in decks 0, 1, 2, 3 and 5, and the latch-up deck had not finished after four hours on one thread. The project's own checks pass on `fp13`'s layout. Each open item stands in `signoff/pending` with its figure, and `runs/fp13.rst` describes the run. Flat timing across a hierarchy does not apply, because the block is one level.
 
 ## Targets
 
@@ -12,22 +12,22 @@ Figures from `signoff run` on a routed layout (slow corner, extracted parasitics
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, func | 144 MHz (6.944 ns), slow corner | setup WNS -0.118 ns on 7 endpoints (missed); +0.104 ns after placement | `fp12` after repair, `--only timing` |
-| MBIST | 144 MHz | setup -0.118 ns on 7 endpoints, as func (missed) | `fp12` after repair, `--only timing` |
-| Scan shift and capture | 25 MHz | setup met but `jtag_tdo` -0.110 ns; hold -0.020 ns at 2 SRAM BIST address pins, as in func (missed) | `fp12` after repair, `--only timing` |
-| Hold | 50 ps uncertainty, both corners | met at the slow corner; -0.020 ns fast on 2 SRAM BIST address pins (missed) | `fp12` after repair, `--only timing` |
+| Core clock, func | 144 MHz (6.944 ns), slow corner | setup WNS -0.083 ns on 7 FFT endpoints (missed) | `fp13`, whole run |
+| MBIST | 144 MHz | setup -0.083 ns on 7 endpoints, as func (missed) | `fp13`, whole run |
+| Scan shift and capture | 25 MHz | setup met, `jtag_tdo` met; hold -0.003 ns at one SRAM BIST address pin, as in func (missed) | `fp13`, whole run |
+| Hold | 50 ps uncertainty, both corners | met at the slow and typical corners; -0.003 ns fast on one SRAM BIST address pin (missed) | `fp13`, whole run |
 | Latency | constant, at most 2,600 cycles | 2,251 cycles in every run, spread 0 | bench, twelve runs |
 | Throughput | one sample in six cycles | 6.0 cycles | bench run `workload` |
 | Cells | about 33,000 | 71,052 logic cells at `TRACKERS` = 2 | `fp9` synthesis |
 | Outline | 5:1, 52% utilization, fixed at RTL freeze | 4,592.70 x 918.54 um (4.219 mm2), 52.4% | `fp9` |
 | Edges, layers | west and east pins, Metal1 to TopMetal1 | 97 ports on the west and east edges, nothing on TopMetal2 | `fp9`, floorplan check |
-| Scan | eight chains within 1%, lockups at domain crossings only | 8 chains of 1,087 flops, 2 lockup latches | `fp9`, chain check |
-| SRAM clock lead | 0.9 to 1.3 ns slow, at least 0.45 ns fast | 0.990 to 1.058 ns slow, 0.474 to 0.531 ns fast (against the mean register arrival, the flow's clock step) | `fp10`, `fp12` |
-| Hold buffers | under 10% of cell area | 0.48% (412 cells) | `fp9` |
-| Supply taps | five per rail | five TopMetal1 sources per rail, given to the IR check | `fp9` |
-| IR drop | 2% at 1.25 times full load (1.6% at the workload) | 0.72% VDD, 0.75% VSS | `fp9` |
-| BIST power | below the workload's | 134.7 mW against 173.8 mW (typical corner) | `fp9`, `make bist-power` |
-| Test coverage | 90% lines and branches | 99.6% lines, 92.6% branches | `fp10` whole run |
+| Scan | eight chains within 1%, lockups at domain crossings only | 8 chains of 1,087 flops, 2 lockup latches | `fp13`, chain check |
+| SRAM clock lead | 0.9 to 1.3 ns slow, at least 0.45 ns fast | 0.991 to 1.059 ns slow, 0.474 to 0.532 ns fast (against the mean register arrival, the flow's clock report) | `fp13`, `make final-report` |
+| Hold buffers | under 10% of cell area | 0.67% (584 cells, 9,536 um2) | `fp13`, `make own-checks` |
+| Supply taps | five per rail | five TopMetal1 sources per rail, given to the IR check | `fp13` |
+| IR drop | 2% at 1.25 times full load (1.6% at the workload) | 0.72% VDD, 0.73% VSS | `fp13`, whole run |
+| BIST power | below the workload's | 135.4 mW against 174.4 mW (typical corner) | `fp13`, `make bist-power` |
+| Test coverage | 90% lines and branches | 99.6% lines, 92.6% branches | `fp13`, whole run |
 
 ## Layout of the repository
 
