@@ -86,3 +86,8 @@ With ``signoff/pending`` rewritten to this layout's open items (slack, electrica
     SIGNOFF OPEN jacksnipe (not signed off): 26 passed; open: routing, lvs, slack, electrical; not applicable: frozen, rebuilt, levels, faults
 
 Every failing item is on the pending list with its figure. ``runs/signoff.csv`` is the tool's record of the first run (``--record``), committed as written.
+
+Trial: routing the shorted net again alone
+------------------------------------------
+
+In a scratch session (four threads, outside the flow), the stage's ``6_1_fill.odb`` of this run was read, only ``net407``'s wire was removed, and ``detailed_route`` was run on the whole routed layout. Unlike the base flow's ``6_final.odb``, on which the stage had met ``DRT-1010``, this database was read without that error. The router found 289 violations in its first pass over the existing wires and came down to 1 after 45 iterations, where it stayed for seven more (the violation counts: 289, 278, 279, 10, 9, ..., 2, 9, 1, 1, 1, 1, 1, 1, 1). The session was stopped after about 85 minutes, and nothing was written. It shows that a second repair round could route only its own nets on ``6_1_fill.odb``, but not yet in a time that fits a flow step.
