@@ -91,3 +91,9 @@ max = 2600
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# outline fixed at RTL freeze: 4,592.70 x 918.54 um, 5:1, 52% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 4218000
+max = 4219200
