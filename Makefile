@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	SRAM_LIB_DIR=$(VIEWS)
 
 .PHONY: ci synth floorplan place place-timing place-report place-picture early check-floorplan check-chains chains scan-shift clean \
-	final final-report eco-stage signoff own-checks reset-four-state check-layout bist-power views
+	final final-report eco-stage eco-check1 eco-round2 signoff own-checks reset-four-state check-layout bist-power views
 
 ci:
 	python3 -m unittest discover -s model
@@ -110,11 +110,15 @@ scan-shift: chains
 	scripts/scan_shift.sh $(SCAN_DATABASE) $(CHAINS) $(WORK)/scan_shift
 
 # clock tree, routing and finishing, then post-route repair on extracted parasitics
-# (flow/eco.tcl) as the flow variant "eco": the stock final report and GDS steps run again on its
-# 6_1_fill.odb, and its 6_final.odb and 6_final.gds are the signed-off layout. eco-stage restarts
-# the repair from the routed base layout.
-ECO_RESULTS := $(WORK)/results/ihp-sg13g2/jacksnipe/eco
-ECO_REPORTS := $(WORK)/reports/ihp-sg13g2/jacksnipe/eco
+# (flow/eco.tcl) in two rounds: round 1 as the flow variant "eco" on the routed base layout, which
+# routes every net again, and round 2 as the variant "eco2" on round 1's layout, which routes only
+# the nets that it touches. The stock final report and GDS steps run on round 2's 6_1_fill.odb, and
+# its 6_final.odb and 6_final.gds are the signed-off layout. eco-stage restarts the repair from the
+# routed base layout, eco-round2 from round 1's. flow/eco_check.tcl reads each round's figures and
+# parasitics in a session of its own, and round 2 repairs on round 1's.
+ROUND1_RESULTS := $(WORK)/results/ihp-sg13g2/jacksnipe/eco
+ECO_RESULTS := $(WORK)/results/ihp-sg13g2/jacksnipe/eco2
+ECO_REPORTS := $(WORK)/reports/ihp-sg13g2/jacksnipe/eco2
 FINAL := $(ECO_RESULTS)/6_final.odb
 
 final: place-timing
@@ -123,14 +127,30 @@ final: place-timing
 	$(MAKE) --no-print-directory final-report
 
 eco-stage:
+	mkdir -p $(ROUND1_RESULTS)
+	rm -f $(ROUND1_RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/6_final.odb $(ROUND1_RESULTS)/5_eco_source.odb
+	cp $(RESULTS)/6_final.sdc $(ROUND1_RESULTS)/5_eco_source.sdc
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -f $(ROUND1_RESULTS)/6_1_fill.odb
+	cp $(ROUND1_RESULTS)/5_eco_source.sdc $(ROUND1_RESULTS)/6_1_fill.sdc
+	$(MAKE) --no-print-directory eco-check1
+	$(MAKE) --no-print-directory eco-round2
+
+# round 1's figures and parasitics for each corner, in a session of their own
+eco-check1:
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_check.tcl RUN_LOG_NAME_STEM=6_0_eco_check
+
+eco-round2:
 	mkdir -p $(ECO_RESULTS)
 	rm -f $(ECO_RESULTS)/6_1_fill.odb
-	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_source.odb
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_source.sdc
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	cp $(ROUND1_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/5_eco_source.odb
+	cp $(ROUND1_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_eco_source.sdc
+	$(ORFS) FLOW_VARIANT=eco2 ECO_ROUND=2 ECO_PARASITICS=$(ROUND1_RESULTS)/6_check run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/5_eco_source.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(CURDIR)/flow/eco_check.tcl RUN_LOG_NAME_STEM=6_0_eco_check
+	$(ORFS) FLOW_VARIANT=eco2 do-6_report do-gds
 
 # clock lead, skew, clock-pin slew and hold cells of the final layout, one corner a session
 final-report: $(foreach corner,slow fast typ,$(ECO_REPORTS)/6_clock_$(corner).txt)
@@ -165,7 +185,7 @@ HANDOFF := $(WORK)/handoff
 views: final
 	mkdir -p $(HANDOFF)
 	for corner in slow fast typ; do \
-	  $(ORFS) FLOW_VARIANT=eco do-generate_abstract CORNERS=$$corner || exit 1; \
+	  $(ORFS) FLOW_VARIANT=eco2 do-generate_abstract CORNERS=$$corner || exit 1; \
 	  cp $(ECO_RESULTS)/jacksnipe_$$corner.lib $(HANDOFF)/; \
 	done
 	cp $(ECO_RESULTS)/jacksnipe.lef $(ECO_RESULTS)/6_final.spef $(HANDOFF)/

@@ -1,34 +1,21 @@
 # Post-route repair on extracted parasitics
 #
-# Reads the routed database of the base flow (copied to 5_eco_source.odb by the Makefile), extracts
-# it, and repairs slew, load, setup and hold at both corners with those parasitics. Placement and
-# global-route estimates under-read the long wires at the SRAM data pins and on the FFT datapath,
-# so the last misses of a routed layout show only here. Only new and resized cells move. Writes 6_1_fill.odb of this flow variant, from
-# which the stock final report and GDS steps run.
+# Reads a routed database (copied to 5_eco_source.odb by the Makefile), extracts it, and repairs
+# slew, load, setup and hold at both corners with those parasitics. Placement and global-route
+# estimates under-read the long wires at the SRAM data pins and on the FFT datapath, so the last
+# misses of a routed layout show only here. Only new, resized and moved cells move. Round 1 reads
+# the base flow's layout and routes every net again; round 2 (ECO_ROUND = 2) reads round 1's
+# layout and routes only the nets that it touches. Writes 6_1_fill.odb of its flow variant.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_source.odb 5_eco_source.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
-set spef $::env(RESULTS_DIR)/5_eco_source.spef
+set round [expr {[env_var_exists_and_non_empty ECO_ROUND] ? $::env(ECO_ROUND) : 1}]
+puts "ECO: round $round"
 
-define_process_corner -ext_model_index 0 X
-proc eco_extract {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
-
-proc eco_report {stage} {
-  puts "ECO $stage"
-  report_worst_slack -max -digits 3
-  report_tns -digits 3
-  report_worst_slack -min -digits 3
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-}
+source $::env(JACKSNIPE_FLOW)/eco_parasitics.tcl
 
 # Placement and pins of every cell, and the pins of every net, before the repair: a net is touched
 # when one of its pins belongs to a new, resized or moved cell, or when its pins changed.
@@ -48,7 +35,17 @@ proc eco_net_pins {net} {
   return [lsort $pins]
 }
 
-eco_extract $spef
+# Round 2 reads the parasitics that flow/eco_check.tcl extracted from round 1's layout in a session
+# of its own. Extraction reorders the wires of the database in memory, and the detailed router then
+# stops on them (DRT-1010, "unsupported non-orthogonal wire", on untouched nets in run fp14's first
+# try of round 2).
+if {[env_var_exists_and_non_empty ECO_PARASITICS]} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_PARASITICS)_$corner.spef
+  }
+} else {
+  eco_extract 5_eco
+}
 eco_report "before repair"
 
 set before [eco_snapshot]
@@ -179,6 +176,44 @@ proc eco_tdo_clock_tap {} {
 }
 puts "ECO: TDO clock: [eco_tdo_clock_tap]"
 
+# Tie cells of SRAM pins go beside their pin, outside the pin edge. Global placement had left 776
+# of run fp13's 2,047 such cells over 20 um from their pin and about 160 on the far side of the
+# macro, whose nets then crossed it on Metal5 and TopMetal1 between the supply straps. One of them
+# (in_bank_1 A_BIST_BM[26], tied from 83 um away) was the Metal5 short with VDD that the router
+# could not clear in its last 15 iterations.
+proc eco_macro_ties {} {
+  set block [ord::get_db_block]
+  lassign $::env(MACRO_HALO) halo_x halo_y
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    set loads {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {$load ne $iterm} { lappend loads $load }
+      }
+    }
+    if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} continue
+    set pin [lindex $loads 0]
+    set box [[$pin getInst] getBBox]
+    lassign [$pin getAvgXY] found x y
+    if {$y - [$box yMin] < [$box yMax] - $y} {
+      set y [expr {[$box yMin] - round($halo_y * [$block getDbUnitsPerMicron]) - $row_height}]
+    } else {
+      set y [expr {[$box yMax] + round($halo_y * [$block getDbUnitsPerMicron])}]
+    }
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  return $moved
+}
+if {$round == 1} {
+  puts "ECO: [eco_macro_ties] SRAM tie cells moved beside their pins"
+}
+
 # Register and clock-gate clock pins whose transition exceeds 0.13 ns at the slow corner (sign-off
 # holds clock pins to 150 ps at the typical corner, about 0.185 ns at the slow one). In run fp12
 # they sat at the far end of long branch wires (up to 245 um from a 16x buffer that also drove four
@@ -234,10 +269,18 @@ proc eco_clock_repeaters {buffer limit} {
 }
 puts "ECO: [eco_clock_repeaters sg13g2_buf_8 0.13] clock repeaters"
 
-# SRAM data outputs whose load exceeds 70% of the 64 fF limit with the extracted wires. Rerouting
-# every net (below) moves loads by several fF: in run fp12, 27 A_DOUT nets that the first pass left
-# under the limit came out over it, up to 84.7 fF. A buffer at such an output takes all its loads.
-proc eco_loaded_macro_outputs {limit} {
+# SRAM data outputs whose load exceeds 70% of the 64 fF limit with the extracted wires, or whose
+# farthest load lies over 100 um from the pin. Rerouting every net (below) moves loads by several
+# fF: in run fp12, 27 A_DOUT nets that the first pass left under the limit came out over it, up to
+# 84.7 fF, and in run fp13 in_bank_2 A_DOUT[1] drove a repeater 217 um away and came out at 75.8 fF.
+# A buffer at such an output takes all its loads.
+proc eco_distance {first second} {
+  lassign [$first getAvgXY] found x0 y0
+  lassign [$second getAvgXY] found x1 y1
+  return [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+}
+
+proc eco_loaded_macro_outputs {limit distance} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -249,13 +292,37 @@ proc eco_loaded_macro_outputs {limit} {
       foreach scene [sta::scenes] {
         set load [expr {max($load, [sta::Net_capacitance [sta::find_net [get_full_name $net]] $scene max])}]
       }
-      if {$load > $limit} { lappend pins [$inst getName]/[[$iterm getMTerm] getName] }
+      set far 0
+      foreach other [[$iterm getNet] getITerms] {
+        if {$other ne $iterm} { set far [expr {max($far, [eco_distance $iterm $other])}] }
+      }
+      if {$load > $limit || $far > $distance} { lappend pins [$inst getName]/[[$iterm getMTerm] getName] }
     }
   }
   return $pins
 }
 
-puts "ECO: [eco_buffer_pins sg13g2_buf_4 [eco_loaded_macro_outputs 44.8e-15]] buffers at pins that miss or near a slew or load limit"
+# SRAM inputs driven from over 150 um away get a buffer at the pin. In run fp13 in_bank_1 A_BIST_WEN
+# hung 357 um from a 2x buffer and missed the slew limit at sign-off (0.6037 ns against 0.5952), and
+# 403 SRAM inputs (245 of them A_DIN) had their driver over 150 um away.
+proc eco_far_macro_inputs {distance} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+      if {[eco_distance $iterm $driver] > $distance} { lappend pins [$inst getName]/[[$iterm getMTerm] getName] }
+    }
+  }
+  return $pins
+}
+
+set extra [concat [eco_loaded_macro_outputs 44.8e-15 100.0] [eco_far_macro_inputs 150.0]]
+puts "ECO: [eco_buffer_pins sg13g2_buf_4 $extra] buffers at pins that miss or near a slew or load limit, or lie far from their net"
 
 # slew, load and fanout, inside the Liberty limits by SLEW_MARGIN and CAP_MARGIN where set
 repair_design_helper
@@ -267,12 +334,13 @@ repair_design_helper
 log_cmd repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
 log_cmd repair_timing -hold -setup_margin 0 -hold_margin 0.1 -verbose
 
-# Only new and resized cells move in legalization.
+# Only new, resized and moved cells move in legalization.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} continue
-  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  lassign [dict get $before $name] master location
+  if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} continue
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -306,13 +374,15 @@ puts "ECO: $changed_cells cells new, resized or moved; [dict size $dirty] nets t
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# The detailed router misreads its own wires at off-track pin access points when it reads a routed
-# database back (DRT-1010, "unsupported non-orthogonal wire", on untouched SRAM and port nets).
-# So every signal wire is removed and all nets are routed again inside their global-route guides,
-# which the incremental global route has renewed for the touched nets.
+# The extraction above reorders the wires in memory, and the detailed router then stops on the
+# wires that it did not route in this session (DRT-1010, "unsupported non-orthogonal wire", on
+# untouched SRAM and port nets). So round 1 removes every signal wire and routes all nets again
+# inside their global-route guides, which the incremental global route has renewed for the touched
+# nets. Round 2 reads its parasitics from a file, and removes only the wires of touched nets.
 set removed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
+  if {[env_var_exists_and_non_empty ECO_PARASITICS] && ![dict exists $dirty [$net getName]]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -321,7 +391,9 @@ foreach net [$block getNets] {
 }
 puts "ECO: $removed signal routes removed"
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
+set report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+file delete -force $report
+set route_args [list -output_drc $report -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
 detailed_route {*}$route_args
 set rounds 0
@@ -332,6 +404,38 @@ while {[check_antennas] && $rounds < 4} {
   detailed_route {*}$route_args
   incr rounds
 }
+
+# Violations that the router leaves: the nets in them are routed again from scratch, twice at most,
+# and the stage stops if any remain. Run fp13's last antenna round ended at one Metal5 short, which
+# the stage did not read, and sign-off found it in the routing and LVS checks.
+proc eco_router_violations {report} {
+  set nets {}
+  set count 0
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[string match "violation type:*" $line]} { incr count }
+    if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS} && $name ni $nets} { lappend nets $name }
+      }
+    }
+  }
+  close $file
+  return [list $count $nets]
+}
+
+for {set retry 0} {1} {incr retry} {
+  lassign [eco_router_violations $report] count nets
+  puts "ECO: router violations $count, on nets: $nets"
+  if {$count == 0} break
+  if {$retry == 2} { utl::error FLW 949 "The ECO left $count routing violations." }
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  detailed_route {*}$route_args
+}
+
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 if {![design_is_routed]} {
   utl::error FLW 945 "The ECO left nets unrouted."
@@ -341,11 +445,10 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-# Written before the extraction below, which drops the router's patch shapes from the wires (run
+# Written before any further extraction, which drops the router's patch shapes from the wires (run
 # fp12's repaired layout, written after it, failed sign-off's routing check with 16,474 Metal2
-# minimum-area markers).
+# minimum-area markers). The repaired layout's figures are read in a session of their own
+# (flow/eco_check.tcl): in run fp14, this session's extraction after routing read setup at -0.491 ns
+# where a new session read -0.133 ns on the same database.
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-
-eco_extract $spef
-eco_report "after repair"
 report_design_area

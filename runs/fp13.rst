@@ -17,7 +17,7 @@ The stage's own lines::
     ECO: 541 cells new, resized or moved; 1033 nets touched
     ECO: 88480 signal routes removed
 
-``repair_design`` then inserted 3 buffers and resized 1 cell; setup repair (0.1 ns margin, sizes free) found 118 endpoints under the margin, resized 18 cells and ended at +0.042 ns against the margin's target with 8 endpoints under it (``RSZ-0062``); hold repair (0.1 ns margin) inserted 249 buffers. The first detailed route of every net took 53 min 49 s (0 violations after 46 iterations); the antenna rounds found 12, 2 and 1 nets and inserted 24, 11 and 3 diodes, and after the third round's route (22 min 42 s) the router's check found none. The stage's own extracted figures at the flow's two corners::
+``repair_design`` then inserted 3 buffers and resized 1 cell; setup repair (0.1 ns margin, sizes free) found 118 endpoints under the margin, resized 18 cells and ended at +0.042 ns against the margin's target with 8 endpoints under it (``RSZ-0062``); hold repair (0.1 ns margin) inserted 249 buffers. The first detailed route of every net took 53 min 49 s (0 violations after 46 iterations); the antenna rounds found 12, 2 and 1 nets and inserted 24, 11 and 3 diodes, and after the third round's route (22 min 42 s) the router's check found no antenna violation but ended at one Metal5 short. The stage's own extracted figures at the flow's two corners::
 
     before   worst slack max -0.187   tns max -2.777   worst slack min -0.213
     after    worst slack max  0.056   tns max  0.000   worst slack min  0.005
@@ -45,7 +45,7 @@ Antenna, clocks, DRC and record failed only on their pending rows, which no long
 
 - slack: setup -0.083 ns in func and mbist at the slow corner, 7 of 19,493 endpoints (0.371 ns in all), in the FFT complex multiplier (``u_excision.u_fft.negate[3]`` to ``gen_complex[2].u_complex.real_sum[20]``); hold -0.003 ns at the fast corner in every mode on one endpoint, ``spec_bank_b1`` ``A_BIST_ADDR[3]``.
 - electrical: slew 0.6037 ns at in_bank_1 ``A_BIST_WEN`` (limit 0.5952) at the slow corner; load 330.5 fF at ``spec_bank_b3.compare_1`` Q (limit 300) and 75.76 fF at in_bank_2 ``A_DOUT[1]`` (limit 64) at the slow corner, 68.26 fF at the typical corner.
-- routing and LVS: one Metal5 short between VDD and ``net407`` (in_bank_1 ``A_BIST_BM[26]``) at (921.6, 737.1) um. The net's wire comes down from TopMetal1 to Metal5 over the SRAM and jogs upright on Metal5 for 11.8 um, across the VDD strap at y = 734.3 to 739.9 um; the router's own count after its last iteration was 0. LVS names the same short.
+- routing and LVS: one Metal5 short between VDD and ``net407`` (in_bank_1 ``A_BIST_BM[26]``) at (921.6, 737.1) um. The net's wire comes down from TopMetal1 to Metal5 over the SRAM and jogs upright on Metal5 for 11.8 um, across the VDD strap at y = 734.3 to 739.9 um. LVS names the same short. The router had reported it: its last antenna round's route ended at one violation (``Number of violations = 1``, ``Short 1`` on Metal5, and the stage's ``6_0_eco_drc.rpt`` names ``net:VDD net:net407``), which the stage did not read.
 
 The figures of the run (``runs/signoff.csv``): setup slack -0.083 ns, hold slack -0.003 ns, 1,414,100 um2 of cells, 5.50 m of wire, 169.99 mW, 121,540 timed endpoints.
 

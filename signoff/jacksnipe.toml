@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/jacksnipe/results/ihp-sg13g2/jacksnipe/base/1_2_yosys.v"
-odb = "build/jacksnipe/results/ihp-sg13g2/jacksnipe/eco/6_final.odb"
-gds = "build/jacksnipe/results/ihp-sg13g2/jacksnipe/eco/6_final.gds"
+odb = "build/jacksnipe/results/ihp-sg13g2/jacksnipe/eco2/6_final.odb"
+gds = "build/jacksnipe/results/ihp-sg13g2/jacksnipe/eco2/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
