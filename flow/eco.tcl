@@ -40,12 +40,17 @@ proc eco_net_pins {net} {
 # stops on them (DRT-1010, "unsupported non-orthogonal wire", on untouched nets in run fp14's first
 # try of round 2).
 if {[env_var_exists_and_non_empty ECO_PARASITICS]} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(ECO_PARASITICS)_$corner.spef
-  }
+  set parasitics $::env(ECO_PARASITICS)
 } else {
   eco_extract 5_eco
+  set parasitics $::env(RESULTS_DIR)/5_eco
 }
+proc eco_read_parasitics {prefix} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner ${prefix}_$corner.spef
+  }
+}
+eco_read_parasitics $parasitics
 eco_report "before repair"
 
 set before [eco_snapshot]
@@ -57,6 +62,7 @@ foreach net [$block getNets] {
 
 remove_fillers
 global_route -start_incremental
+
 
 # slew and load on extracted parasitics
 # repair_design sizes new nets by wire-load models here (EST-0027), and in run fp10's layout it left
@@ -214,6 +220,14 @@ if {$round == 1} {
   puts "ECO: [eco_macro_ties] SRAM tie cells moved beside their pins"
 }
 
+# A net that the repair changes loses its extracted parasitics, and without an estimate it was timed
+# as if it had no wire (EST-0027): in run fp14's round 2 the repair read the FFT paths at +0.086 ns
+# and the rerouted layout gave -0.068 ns. Changed nets get placement estimates, and every other net
+# keeps its extracted parasitics. This comes after the cells above have moved, which with an
+# estimate source set stops the stage (EST-0104, inconsistent parasitics state, run fp15's first try).
+estimate_parasitics -placement
+eco_read_parasitics $parasitics
+
 # Register and clock-gate clock pins whose transition exceeds 0.13 ns at the slow corner (sign-off
 # holds clock pins to 150 ps at the typical corner, about 0.185 ns at the slow one). In run fp12
 # they sat at the far end of long branch wires (up to 245 um from a 16x buffer that also drove four
@@ -322,16 +336,74 @@ proc eco_far_macro_inputs {distance} {
 }
 
 set extra [concat [eco_loaded_macro_outputs 44.8e-15 100.0] [eco_far_macro_inputs 150.0]]
+
+# Round 2 keeps every route that it does not touch, so a register or gate output over 80% of its
+# 300 fF load limit gets a buffer as well (round 1 routes every net again, which moves such loads
+# anyway). In run fp14 a rerouted scan connection left one at 300.1 fF, which the violator report
+# did not list at a slack of -0.1 fF. Buffers keep their own, higher limits.
+proc eco_loaded_gate_outputs {limit} {
+  set_max_capacitance $limit [current_design]
+  set pins {}
+  foreach name [eco_violators] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "output"} continue
+    set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+    if {[$master isBlock] || [string match sg13g2_buf_* [$master getName]]} continue
+    lappend pins $name
+  }
+  set_max_capacitance 100 [current_design]
+  return $pins
+}
+if {[env_var_exists_and_non_empty ECO_PARASITICS]} {
+  set extra [concat $extra [eco_loaded_gate_outputs 0.24]]
+}
 puts "ECO: [eco_buffer_pins sg13g2_buf_4 $extra] buffers at pins that miss or near a slew or load limit, or lie far from their net"
 
-# slew, load and fanout, inside the Liberty limits by SLEW_MARGIN and CAP_MARGIN where set
-repair_design_helper
+# Slew, load and fanout with 20% margin on load and 10% on slew. Rerouting moves loads by several
+# fF: in run fp14 a register output that round 1 left under the 300 fF limit came out at 305.6 fF,
+# and one that round 2 left came out at 300.1 fF.
+log_cmd repair_design -verbose -match_cell_footprint -cap_margin 20 -slew_margin 10
 
 # Setup with 0.1 ns of margin and every cell size free, then hold with 0.1 ns at both corners.
 # Rerouting every net costs up to 0.07 ns against this session's figures: run fp12's repair, at
 # margins of 0 and 0.05 ns with footprint-matched sizing only, left setup at -0.118 ns and hold at
 # -0.020 ns in sign-off.
 log_cmd repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+
+# Drivers on paths still under the setup margin whose output transition exceeds 0.4 ns get a buffer
+# at the output. The repair's own buffering failed on them (RSZ-0075), and the kit has no larger
+# NAND3: in run fp14 the FFT paths from u_excision.u_fft.negate[3] passed two sg13g2_nand3_1 cells
+# driving 43 and 58 fF at 0.60 and 0.82 ns.
+proc eco_buffer_slow_drivers {margin limit} {
+  set count 0
+  set done {}
+  foreach path_end [sta::find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} continue
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq "" || [get_full_name $net] in $done} continue
+      if {[[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} continue
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew <= $limit} continue
+      lappend done [get_full_name $net]
+      set loads {}
+      foreach load [get_pins -of_objects $net] {
+        if {[get_property $load direction] eq "input"} { lappend loads $load }
+      }
+      if {![llength $loads]} continue
+      set location [lrange [[sta::sta_to_db_pin $pin] getAvgXY] 1 2]
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name eco_drive_buffer_$count \
+        -net_name eco_drive_net_$count \
+        -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
+      puts "ECO: buffer at [get_full_name $pin], [format %.3f $slew] ns"
+      incr count
+    }
+  }
+  return $count
+}
+if {[eco_buffer_slow_drivers 0.1 0.4]} {
+  log_cmd repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+}
 log_cmd repair_timing -hold -setup_margin 0 -hold_margin 0.1 -verbose
 
 # Only new, resized and moved cells move in legalization.

@@ -28,6 +28,9 @@ fp11       global route      +0.095   0.0          n/a       2          n/a   1,
 fp12       GDS, flow report  -0.19    -2.78        n/a       0          0     1,405,754    ``fp12.rst``
 fp12 eco   GDS, flow report  -0.10    -0.10        n/a       0          0     1,409,560    ``fp12.rst``
 fp12 eco   GDS, sign-off     -0.118   -0.452       -0.020    0          0 (0) 1,409,600    ``fp12.rst``
-fp13       GDS, flow report  +0.056   0.0          +0.005    0          0     1,414,056    ``fp13.rst``
-fp13       GDS, sign-off     -0.083   -0.371       -0.003    0          0 (1) 1,414,056    ``fp13.rst``
+fp13       GDS, flow report  +0.056   0.0          +0.005    0          1     1,414,056    ``fp13.rst``
+fp13       GDS, sign-off     -0.083   -0.371       -0.003    0          1 (1) 1,414,056    ``fp13.rst``
+fp14       GDS, sign-off     -0.133   -0.274       +0.030    0          0 (0) 1,426,800    ``fp14.rst``
+fp14 eco2  GDS, sign-off     -0.068   -0.220       +0.099    0          0 (0) 1,427,900    ``fp14.rst``
+fp14b      GDS, sign-off     +0.110   0.0          +0.099    0          0 (0) 1,427,922    ``fp14.rst``
 ========== ================= ======== ============ ========= ========== ===== ============ ====================

@@ -59,8 +59,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs the model's self-c
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | utilization, outline, halos, pin edges, macro orientation, scan flops and layers |
 | `make check-chains`, `make chains`, `make scan-shift` | chain check, chain definition and scan shift simulation of the placed (or `SCAN_DATABASE`) design |
-| `make final` | clock tree, routing, fill and GDS, then the post-route repair on extracted parasitics (`flow/eco.tcl`, flow variant `eco`, whose GDS is the signed-off layout), and the clock report of each corner |
-| `make eco-stage` | the post-route repair alone, again from the routed base layout |
+| `make final` | clock tree, routing, fill and GDS, then the post-route repair on sign-off's corner parasitics in two rounds (`flow/eco.tcl`, flow variants `eco` and `eco2`; round 2's GDS is the signed-off layout), and the clock report of each corner |
+| `make eco-stage` | the post-route repair alone, again from the routed base layout; `make eco-round2` repeats round 2 from round 1's layout |
 | `make signoff` | `make final`, the whole `signoff run`, then the project's own checks on the final layout: hold-cell area and supply taps, four-state reset simulation, BIST power against the workload, floorplan check, chain check and scan shift simulation |
 | `make views` | hand-off views in `build/jacksnipe/handoff/`: GDS, abstract LEF, a Liberty model for each corner, netlist, SPEF, the constraints of each mode and the chain definition |
 
