@@ -109,6 +109,27 @@ Setup +0.110 ns and hold +0.099 ns in every mode; the record fails only because 
 
 The project's own checks on this layout (``make own-checks``, exit 0): hold cells 0.83% (726 cells, 11,855 um2), five taps per rail, four-state reset pass, BIST 135.51 mW against the workload's 174.75 mW, floorplan 8 of 8 (utilization 52.8%), chains 6 of 6 (8 x 1,087 flops, 2 lockups), scan shift 8 of 8 chains. Clock report (``make final-report``): SRAM clock lead 0.992 to 1.060 ns slow and 0.474 to 0.532 ns fast against the mean register arrival; register clock-pin slew at most 0.107 ns at the typical corner; the TDO register clocked 0.109 ns after the port at the slow corner.
 
+Round 2 repeated again (fp14c)
+------------------------------
+
+Round 2 was run once more on the same round 1 layout (six threads, 06:20 to 06:42 with the final report and GDS), now with the buffers at register and gate outputs over 80% of their load limit. The stage found 28 pins to buffer (``fp14b``: 19), ``repair_design`` then found 4 capacitance violations at its margin (``fp14b``: 13) and inserted 3 buffers in 7 nets; setup and hold repair did as in ``fp14b``::
+
+    ECO: 28 buffers at pins that miss or near a slew or load limit, or lie far from their net
+    ECO: 83 cells new, resized or moved; 158 nets touched
+    ECO final layout    worst slack max 0.101   worst slack min 0.095
+
+The router went from 683 violations to 0 in seven passes. Whole ``signoff run --record`` on this layout (06:44, 32 min, six threads, empty pending list)::
+
+    PASS  electrical   37 of 37 items passed, 1213 s
+    PASS  lvs          10 of 10 items passed, 1222 s
+    PASS  slack        78 of 78 items passed, 1222 s
+    PASS  routing      6 of 6 items passed, 1473 s
+    PASS  clocks       44 of 44 items passed, 1570 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS jacksnipe: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup +0.109 ns, hold +0.099 ns, 1,428,100 um2 of cells, 5.47 m of wire, 170.23 mW. This layout's round 1 is ``fp14``'s, which ran before the stage timed changed nets on placement estimates and before its ``repair_design`` margins; run ``fp15`` is the stage as committed, from the base layout.
+
 Electrical misses of fp13, and why they survived
 ------------------------------------------------
 

@@ -33,4 +33,6 @@ fp13       GDS, sign-off     -0.083   -0.371       -0.003    0          1 (1) 1,
 fp14       GDS, sign-off     -0.133   -0.274       +0.030    0          0 (0) 1,426,800    ``fp14.rst``
 fp14 eco2  GDS, sign-off     -0.068   -0.220       +0.099    0          0 (0) 1,427,900    ``fp14.rst``
 fp14b      GDS, sign-off     +0.110   0.0          +0.099    0          0 (0) 1,427,922    ``fp14.rst``
+fp14c      GDS, sign-off     +0.109   0.0          +0.099    0          0 (0) 1,428,069    ``fp14.rst``
+fp15       GDS, sign-off     +0.103   0.0          +0.088    0          0 (0) 1,429,199    ``fp15.rst``
 ========== ================= ======== ============ ========= ========== ===== ============ ====================

@@ -1,17 +1,17 @@
 name,figure,value
 jacksnipe,bench_latency_cycles,2251
 jacksnipe,bench_output_interval_cycles,6
-jacksnipe,cell_area_um2,1.41406e+06
+jacksnipe,cell_area_um2,1.4292e+06
 jacksnipe,core_area_um2,4.13521e+06
 jacksnipe,die_area_um2,4.21858e+06
 jacksnipe,excepted_endpoints,45802
 jacksnipe,exceptions,39
-jacksnipe,hold_slack_ns,-0.002569
+jacksnipe,hold_slack_ns,0.088124
 jacksnipe,latency_spread_cycles,0
 jacksnipe,max_delays_ns,116.944
 jacksnipe,period_ns,6.944
-jacksnipe,power_mw,169.987
-jacksnipe,setup_slack_ns,-0.082804
+jacksnipe,power_mw,170.219
+jacksnipe,setup_slack_ns,0.102758
 jacksnipe,synth_cells,75748
 jacksnipe,timed_endpoints,121537
-jacksnipe,wire_length_um,5.49505e+06
+jacksnipe,wire_length_um,5.46409e+06

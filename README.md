@@ -2,9 +2,9 @@
 
 Jacksnipe-AJ is the interference mitigation unit of one band of a multi-frequency GNSS receiver. It takes 12-bit complex samples at 24 Msps, removes swept jammers with two chirp trackers, narrowband tones with two adaptive notch sections and the remaining narrowband power with a 256-point FFT excision stage, and sends the cleaned samples on at the same rate with a constant latency. It is built in IHP SG13G2 at 144 MHz with fifteen 64x64 SRAMs, full scan and memory BIST through an IEEE 1149.1 TAP.
 
-![routed layout of run fp13 (after the post-route repair), cell density in grey and SRAMs in green](runs/placement.png)
+![routed layout of run fp15 (after the post-route repair), cell density in grey and SRAMs in green](runs/placement.png)
 
-The design is not signed off. The RTL is frozen. Run `fp13` (the committed flow: `fp12`'s routed layout, then the post-route repair stage `flow/eco.tcl`) had the whole `signoff run --record` in all four modes: every group passes except slack (setup -0.083 ns on 7 FFT endpoints at the slow corner, hold -0.003 ns on one SRAM BIST address pin at the fast corner), electrical (one SRAM input slew at 0.604 ns against 0.595, two loads over their limits) and one Metal5 short between VDD and an SRAM BIST net, which the routing check and LVS both report. Antenna, clocks (including the `jtag_tdo` budget) and the main DRC decks pass. The kit's extra DRC decks (wells, latch-up and others) are left out of the run by the sign-off tool's release setting for designs of over 10,000 cells (`[decks] extra_rules = false`); on run `fp10` they found nothing in decks 0, 1, 2, 3 and 5, and the latch-up deck had not finished after four hours on one thread. The project's own checks pass on `fp13`'s layout. Each open item stands in `signoff/pending` with its figure, and `runs/fp13.rst` describes the run. Flat timing across a hierarchy does not apply, because the block is one level.
+The design is signed off. The RTL is frozen. Run `fp15` (the committed flow: `fp12`'s routed base layout, then both rounds of the post-route repair in `flow/eco.tcl`) had the whole `signoff run --record` in all four modes end SIGNOFF PASS, and the project's own checks pass on its layout; `runs/fp15.rst` describes the run and `runs/fp14.rst` the fixes that led to it. The kit's extra DRC decks (wells, latch-up and others) are left out of the run by the sign-off tool's release setting for designs of over 10,000 cells (`[decks] extra_rules = false`); on run `fp10` they found nothing in decks 0, 1, 2, 3 and 5, and the latch-up deck had not finished after four hours on one thread. They were not run on `fp15`. Flat timing across a hierarchy does not apply, because the block is one level.
 
 ## Targets
 
@@ -12,23 +12,22 @@ Figures from `signoff run` on a routed layout (slow corner, extracted parasitics
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, func | 144 MHz (6.944 ns), slow corner | setup WNS -0.083 ns on 7 FFT endpoints (missed) | `fp13`, whole run |
-| MBIST | 144 MHz | setup -0.083 ns on 7 endpoints, as func (missed) | `fp13`, whole run |
-| Scan shift and capture | 25 MHz | setup met, `jtag_tdo` met; hold -0.003 ns at one SRAM BIST address pin, as in func (missed) | `fp13`, whole run |
-| Hold | 50 ps uncertainty, both corners | met at the slow and typical corners; -0.003 ns fast on one SRAM BIST address pin (missed) | `fp13`, whole run |
+| Core clock, func | 144 MHz (6.944 ns), slow corner | setup +0.103 ns, hold +0.088 ns (fast corner) | `fp15`, whole run |
+| MBIST | 144 MHz | setup +0.103 ns, hold +0.088 ns | `fp15`, whole run |
+| Scan shift and capture | 25 MHz | setup +1.03 ns, hold +0.088 ns (capture) and +0.100 ns (shift), `jtag_tdo` met | `fp15`, whole run |
+| Hold | 50 ps uncertainty, both corners | +0.088 ns fast, +0.142 ns typical, +0.211 ns slow, every mode | `fp15`, whole run |
 | Latency | constant, at most 2,600 cycles | 2,251 cycles in every run, spread 0 | bench, twelve runs |
 | Throughput | one sample in six cycles | 6.0 cycles | bench run `workload` |
 | Cells | about 33,000 | 71,052 logic cells at `TRACKERS` = 2 | `fp9` synthesis |
-| Outline | 5:1, 52% utilization, fixed at RTL freeze | 4,592.70 x 918.54 um (4.219 mm2), 52.4% | `fp9` |
-| Edges, layers | west and east pins, Metal1 to TopMetal1 | 97 ports on the west and east edges, nothing on TopMetal2 | `fp9`, floorplan check |
-| Scan | eight chains within 1%, lockups at domain crossings only | 8 chains of 1,087 flops, 2 lockup latches | `fp13`, chain check |
-| SRAM clock lead | 0.9 to 1.3 ns slow, at least 0.45 ns fast | 0.991 to 1.059 ns slow, 0.474 to 0.532 ns fast (against the mean register arrival, the flow's clock report) | `fp13`, `make final-report` |
-| Hold buffers | under 10% of cell area | 0.67% (584 cells, 9,536 um2) | `fp13`, `make own-checks` |
-| Supply taps | five per rail | five TopMetal1 sources per rail, given to the IR check | `fp13` |
-| IR drop | 2% at 1.25 times full load (1.6% at the workload) | 0.72% VDD, 0.73% VSS | `fp13`, whole run |
-| BIST power | below the workload's | 135.4 mW against 174.4 mW (typical corner) | `fp13`, `make bist-power` |
-| Test coverage | 90% lines and branches | 99.6% lines, 92.6% branches | `fp13`, whole run |
-
+| Outline | 5:1, 52% utilization, fixed at RTL freeze | 4,592.70 x 918.54 um (4.219 mm2), 52.9% in the routed layout | `fp15`, floorplan check |
+| Edges, layers | west and east pins, Metal1 to TopMetal1 | 97 ports on the west and east edges, nothing on TopMetal2 | `fp15`, floorplan check |
+| Scan | eight chains within 1%, lockups at domain crossings only | 8 chains of 1,087 flops, 2 lockup latches, every chain flushed in the scan shift simulation | `fp15`, `make own-checks` |
+| SRAM clock lead | 0.9 to 1.3 ns slow, at least 0.45 ns fast | 0.992 to 1.060 ns slow, 0.474 to 0.532 ns fast (against the mean register arrival, the flow's clock report) | `fp15`, `make final-report` |
+| Hold buffers | under 10% of cell area | 0.80% (701 cells, 11,447 um2) | `fp15`, `make own-checks` |
+| Supply taps | five per rail | five TopMetal1 sources per rail, given to the IR check | `fp15` |
+| IR drop | 2% at 1.25 times full load (1.6% at the workload) | 0.73% (8.8 mV) | `fp15`, whole run |
+| BIST power | below the workload's | 135.5 mW against 174.7 mW (typical corner) | `fp15`, `make bist-power` |
+| Test coverage | 90% lines and branches | 99.6% lines, 92.6% branches | `fp15`, whole run |
 ## Layout of the repository
 
 | Folder | Contents |
@@ -60,7 +59,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the model's self-c
 | `make check-floorplan` | utilization, outline, halos, pin edges, macro orientation, scan flops and layers |
 | `make check-chains`, `make chains`, `make scan-shift` | chain check, chain definition and scan shift simulation of the placed (or `SCAN_DATABASE`) design |
 | `make final` | clock tree, routing, fill and GDS, then the post-route repair on sign-off's corner parasitics in two rounds (`flow/eco.tcl`, flow variants `eco` and `eco2`; round 2's GDS is the signed-off layout), and the clock report of each corner |
-| `make eco-stage` | the post-route repair alone, again from the routed base layout; `make eco-round2` repeats round 2 from round 1's layout |
+| `make eco-stage` | the post-route repair alone, again from the routed base layout; `make eco-round2` repeats round 2 from round 1's layout and its check (`make eco-check1`) |
 | `make signoff` | `make final`, the whole `signoff run`, then the project's own checks on the final layout: hold-cell area and supply taps, four-state reset simulation, BIST power against the workload, floorplan check, chain check and scan shift simulation |
 | `make views` | hand-off views in `build/jacksnipe/handoff/`: GDS, abstract LEF, a Liberty model for each corner, netlist, SPEF, the constraints of each mode and the chain definition |
 
