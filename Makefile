@@ -19,7 +19,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	SRAM_LIB_DIR=$(VIEWS)
 
 .PHONY: ci synth floorplan place place-timing place-report place-picture early check-floorplan check-chains chains scan-shift clean \
-	final final-report eco-stage eco-check1 eco-round2 signoff own-checks reset-four-state check-layout bist-power views
+	final final-report eco-stage eco-check1 eco-round2 signoff own-checks reset-four-state check-layout bist-power views \
+	layout-picture
 
 ci:
 	python3 -m unittest discover -s model
@@ -159,6 +160,12 @@ $(ECO_REPORTS)/6_clock_%.txt: $(FINAL)
 	DATABASE=$< CORNER=$* VIEWS=$(VIEWS) openroad -no_splash -exit scripts/clock_report.tcl > $@.partial
 	mv $@.partial $@
 
+# routed layout picture: cells, SRAMs and the top supply straps
+PYTHON_EXE ?= python3
+
+layout-picture: $(FINAL)
+	$(PYTHON_EXE) scripts/layout_picture.py $(ECO_RESULTS)/6_final.gds $(WORK)/layout.png 1600
+
 # sign-off: the command, then the project's own checks on the final layout and netlist
 signoff: final
 	signoff run $(SIGNOFF_CONFIG); status=$$?; \
@@ -178,23 +185,32 @@ reset-four-state:
 bist-power:
 	scripts/bist_power.sh $(FINAL) $(WORK)/bist_power
 
-# hand-off views: GDS, abstract LEF, a timing model for each corner (one session each), netlist,
-# SPEF, the constraints of each mode and the scan chain definition
+# hand-off views: GDS, abstract LEF, a timing model and SPEF for each corner (one session each),
+# netlist, the constraints of each mode, the pin order and the scan chain definition, each view then
+# read back by the tool that consumes it
 HANDOFF := $(WORK)/handoff
+VIEW_LOGS := $(WORK)/handoff_logs
 
-views: final
-	mkdir -p $(HANDOFF)
-	for corner in slow fast typ; do \
-	  $(ORFS) FLOW_VARIANT=eco2 do-generate_abstract CORNERS=$$corner || exit 1; \
-	  cp $(ECO_RESULTS)/jacksnipe_$$corner.lib $(HANDOFF)/; \
+$(FINAL):
+	$(MAKE) --no-print-directory final
+
+views: $(FINAL) $(SRAM_LIBS)
+	mkdir -p $(HANDOFF) $(VIEW_LOGS)
+	for corner in fast typ slow; do \
+	  DATABASE=$(FINAL) CORNER=$$corner VIEWS=$(VIEWS) OUTPUT=$(HANDOFF) ABSTRACT=$$([ $$corner = typ ] && echo 1 || echo 0) \
+	    openroad -no_splash -exit -threads 4 scripts/timing_model.tcl > $(VIEW_LOGS)/timing_model_$$corner.log || exit 1; \
 	done
-	cp $(ECO_RESULTS)/jacksnipe.lef $(ECO_RESULTS)/6_final.spef $(HANDOFF)/
 	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/jacksnipe.gds
-	cp $(ECO_RESULTS)/6_final.v $(HANDOFF)/jacksnipe.v
 	for mode in $(MODES); do \
 	  DATABASE=$(FINAL) VIEWS=$(VIEWS) MODE=$$mode OUTPUT=$(HANDOFF)/jacksnipe_$$mode.sdc \
 	    MODE_SDC="$$(case $$mode in func) echo $(func_SDC);; shift) echo $(shift_SDC);; \
 	      capture) echo $(capture_SDC);; mbist) echo $(mbist_SDC);; esac)" \
-	    openroad -no_splash -exit scripts/write_mode_sdc.tcl || exit 1; \
+	    openroad -no_splash -exit scripts/write_mode_sdc.tcl > $(VIEW_LOGS)/sdc_$$mode.log || exit 1; \
 	done
 	$(MAKE) --no-print-directory chains SCAN_DATABASE=$(FINAL) CHAINS=$(HANDOFF)/jacksnipe_chains.tsv
+	DATABASE=$(FINAL) OUTPUT=$(HANDOFF)/jacksnipe_pins.tsv openroad -no_splash -exit scripts/pin_order.tcl
+	HANDOFF=$(HANDOFF) openroad -no_splash -exit scripts/read_views.tcl > $(VIEW_LOGS)/read_views.log; \
+	  status=$$?; grep -v "^\[INFO" $(VIEW_LOGS)/read_views.log; exit $$status
+	HANDOFF=$(HANDOFF) VIEWS=$(VIEWS) sta -no_splash -exit scripts/read_netlist.tcl > $(VIEW_LOGS)/read_netlist.log; \
+	  status=$$?; cat $(VIEW_LOGS)/read_netlist.log; exit $$status
+	@! grep -m 5 "^Warning" $(VIEW_LOGS)/read_netlist.log
