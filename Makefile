@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 
 .PHONY: ci synth floorplan place place-timing place-report place-picture early check-floorplan check-chains chains scan-shift clean \
 	final final-report eco-stage eco-check1 eco-round2 signoff own-checks reset-four-state check-layout bist-power views \
-	layout-picture
+	layout-picture bist-fault
 
 ci:
 	python3 -m unittest discover -s model
@@ -172,7 +172,7 @@ signoff: final
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
-own-checks: check-layout reset-four-state bist-power
+own-checks: check-layout reset-four-state bist-power bist-fault
 	$(MAKE) --no-print-directory check-floorplan PLACED=$(FINAL)
 	$(MAKE) --no-print-directory check-chains scan-shift SCAN_DATABASE=$(FINAL)
 
@@ -184,6 +184,10 @@ reset-four-state:
 
 bist-power:
 	scripts/bist_power.sh $(FINAL) $(WORK)/bist_power
+
+# memory BIST through the TAP on the final netlist, with the faulty SRAM model
+bist-fault:
+	scripts/bist_fault_netlist.sh $(FINAL) $(WORK)/bist_fault
 
 # hand-off views: GDS, abstract LEF, a timing model and SPEF for each corner (one session each),
 # netlist, the constraints of each mode, the pin order and the scan chain definition, each view then
