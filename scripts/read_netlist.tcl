@@ -16,3 +16,12 @@ report_parasitic_annotation
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_checks -path_delay max -format end -group_path_count 3 -digits 3
+
+# port budgets, setup and hold
+foreach {ports from} {{in_*} 1 {ring_in_*} 1 {jtag_tms jtag_tdi} 1 {out_*} 0 {ring_out_*} 0 {jtag_tdo} 0} {
+  set direction [expr {$from ? "-from" : "-to"}]
+  foreach delay {max min} {
+    set path [find_timing_paths $direction [get_ports $ports] -path_delay $delay]
+    puts [format "port budget %-20s %s slack %.3f" $ports $delay [get_property $path slack]]
+  }
+}
