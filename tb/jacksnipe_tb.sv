@@ -1533,6 +1533,32 @@ module jacksnipe_tb;
     check(!value[2], "BIST did not end");
   endtask
 
+  // tracker start frequency and the frequency that it reports
+  function automatic logic [31:0] configured_start_frequency(input int set, input int tracker);
+    logic [31:0] start;
+    int value;
+    start = '0;
+    for (int i = 0; i < 4; i++) begin
+      value = config_value(set, 8'(8'h40 + 8'h20 * tracker + i));
+      if (value >= 0)
+        start[8*i +: 8] = 8'(value);
+    end
+    return start;
+  endfunction
+
+  task automatic write_start_frequency(input int tracker, input logic [31:0] start);
+    for (int i = 0; i < 4; i++)
+      dut_write(8'(8'h40 + 8'h20 * tracker + i), start[8*i +: 8]);
+  endtask
+
+  task automatic expect_tracker_frequency(input int tracker, input logic [31:0] expected, input string what);
+    logic [31:0] frequency;
+    for (int i = 0; i < 4; i++)
+      dut_read(8'(8'h56 + 8'h20 * tracker + i), frequency[8*i +: 8]);
+    if (frequency !== expected)
+      fail($sformatf("FREQ of tracker %0d reads %08x%s, F0 is %08x", tracker, frequency, what, expected));
+  endtask
+
   // missing, early and doubled strobes each restart the data path with the configuration kept
   task automatic run_strobe();
     logic [7:0] value;
@@ -1567,6 +1593,28 @@ module jacksnipe_tb;
     wait_cycles(20 * SLOT);
     read_status(value);
     check(value[0] == 1'b0, $sformatf("STATUS reads %02x with the input idle", value));
+
+    // With the input idle no sample boundary comes, so an enable written now has not yet taken
+    // effect and the tracker goes on following F0. The stream then resumes from the configured F0.
+    begin
+      int enable;
+      logic [31:0] start;
+      enable = config_value(WORKLOAD, TRACKER_ENABLE);
+      if (enable < 0)
+        enable = 0;
+      start = configured_start_frequency(WORKLOAD, 0);
+      dut_write(TRACKER_ENABLE, 8'(enable) & ~8'h01);
+      write_start_frequency(0, start ^ 32'h00A5_5A00);
+      expect_tracker_frequency(0, start ^ 32'h00A5_5A00, " with tracker 0 disabled and the input idle");
+      dut_write(TRACKER_ENABLE, 8'(enable) | 8'h01);
+      write_start_frequency(0, start ^ 32'h5A00_00A5);
+      expect_tracker_frequency(0, start ^ 32'h5A00_00A5, " after an enable written with the input idle");
+      write_start_frequency(0, start);
+      expect_tracker_frequency(0, start, " with F0 written back");
+      dut_write(TRACKER_ENABLE, 8'(enable));
+    end
+    stream_start(WORKLOAD);
+    wait_outputs(64, " after the input resumed");
     finish_run();
   endtask
 
