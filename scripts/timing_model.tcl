@@ -1,17 +1,9 @@
 # usage: DATABASE=6_final.odb CORNER=slow|fast|typ VIEWS=build/jacksnipe/views OUTPUT=DIR [ABSTRACT=1]
 #   openroad -exit scripts/timing_model.tcl
 # One corner a session: with several corners loaded, the fast model takes the slow clock-to-output.
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set corner $::env(CORNER)
+source [file dirname [info script]]/read_corner.tcl
 set output $::env(OUTPUT)
-set corner_names {slow {slow_1p08V_125C slow_1p08V_125C 1.12} fast {fast_1p32V_m40C fast_1p32V_m55C 0.88} typ {typ_1p20V_25C typ_1p20V_25C 1.0}}
-lassign [dict get $corner_names $corner] cell_corner sram_corner capacitance_factor
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $platform/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
-read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
-read_liberty $::env(VIEWS)/RM_IHPSG13_1P_64x64_c2_bm_bist_$sram_corner.lib
-read_db $::env(DATABASE)
+set capacitance_factor [dict get {slow 1.12 fast 0.88 typ 1.0} $corner]
 
 # parasitics of this corner, as sign-off forms them
 source [file dirname [info script]]/../flow/eco_parasitics.tcl
