@@ -35,4 +35,5 @@ fp14 eco2  GDS, sign-off     -0.068   -0.220       +0.099    0          0 (0) 1,
 fp14b      GDS, sign-off     +0.110   0.0          +0.099    0          0 (0) 1,427,922    ``fp14.rst``
 fp14c      GDS, sign-off     +0.109   0.0          +0.099    0          0 (0) 1,428,069    ``fp14.rst``
 fp15       GDS, sign-off     +0.103   0.0          +0.088    0          0 (0) 1,429,199    ``fp15.rst``
+rel1       GDS, sign-off     +0.103   0.0          +0.088    0          0 (0) 1,429,199    ``rel1.rst``
 ========== ================= ======== ============ ========= ========== ===== ============ ====================
