@@ -13,7 +13,7 @@ The instruction register is 4 bits wide and is shifted least significant bit fir
 =============== ====== ========== ================================================================
 Instruction     Code   DR length  Data register
 =============== ====== ========== ================================================================
-IDCODE          0x1    32         captures 0x15A17001
+IDCODE          0x1    32         captures 0x15A17001 (revision 1) or 0x25A17001 (revision 2)
 MBIST_CONTROL   0x8    1          captures 0, and an Update-DR with 1 starts a run
 MBIST_STATUS    0x9    107        captures the BIST results
 BYPASS          0xF    1          captures 0, and every code not listed here also selects BYPASS
@@ -22,7 +22,7 @@ BYPASS          0xF    1          captures 0, and every code not listed here als
 ============ ================ ========
 IDCODE bits  Field            Value
 ============ ================ ========
-31 to 28     version          0x1
+31 to 28     version          0x1 in revision 1, 0x2 in revision 2
 27 to 12     part number      0x5A17
 11 to 1      manufacturer     0x000
 0            fixed            1
@@ -117,7 +117,7 @@ Step         TCK cycles  TMS and TDI
 reset        5           TMS 1 from any state
 or reset     1           ``jtag_trst_n`` low for at least 150 ns with TMS 1, released with TMS 1, then one cycle with TMS 1
 idle         1           TMS 0, to Run-Test/Idle
-IDCODE       37          data scan of 32 bits with IDCODE selected by Test-Logic-Reset, which reads 0x15A17001
+IDCODE       37          data scan of 32 bits with IDCODE selected by Test-Logic-Reset, which reads 0x15A17001 (0x25A17001 in revision 2)
 load         10          instruction scan of MBIST_CONTROL, TDI 0, 0, 0, 1
 start        6           data scan of 1 bit with TDI 1
 load         10          instruction scan of MBIST_STATUS, TDI 1, 0, 0, 1
@@ -207,7 +207,7 @@ After power-up the memory fault testbench reads IDCODE and starts a run. It read
      - Value
    * - IDCODE after power-up
      - testbench ``mbist``, and both memory fault testbench runs
-     - 0x15A17001
+     - 0x15A17001, and 0x25A17001 in revision 2
    * - MBIST_STATUS during a run
      - testbench ``mbist``
      - ``0x000000000000000000000000000``

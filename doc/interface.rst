@@ -85,7 +85,7 @@ Address  Name             Access Reset    Description
 0x01     TRACKER_COUNT    R      TRACKERS  number of trackers built
 0x02     CONTROL          RW     0x00     bit 0: notch 0 enable; bit 1: notch 1 enable; bit 2: excision enable (committed at frame start)
 0x03     TRACKER_ENABLE   RW     0x00     bit t: tracker t enable
-0x04     STATUS           R/W1C  0x00     bit 0: STROBE_ERROR (write 1 to clear); bit 1: OUTPUT_ACTIVE, set by the first ``out_valid`` and cleared by a restart; bit 2: BIST_ACTIVE, set while a BIST run holds the data path
+0x04     STATUS           R/W1C  0x00     bit 0: STROBE_ERROR (write 1 to clear); bit 1: OUTPUT_ACTIVE, set by the first ``out_valid`` and cleared by a restart; bit 2: BIST_ACTIVE, set while a BIST run holds the data path; bit 3: INPUT_CLIPPED (revision 2, write 1 to clear; 0 in revision 1)
 0x06     THRESHOLD_0      RW     0x00     TAU bits 7 to 0
 0x07     THRESHOLD_1      RW     0x00     TAU bits 15 to 8; commits TAU at the next frame start
 0x08     EXCISED_0        R      0x00     zeroed bins in the last frame, bits 7 to 0 (snapshot)
@@ -93,6 +93,10 @@ Address  Name             Access Reset    Description
 ======== ================ ====== ======== ========================================================
 
 Enables in CONTROL and TRACKER_ENABLE take effect at the next sample boundary, except the excision enable. Unused bits of every register read 0.
+
+INPUT_CLIPPED (revision 2) reports that the decimation filter has driven the unit's input to full scale, which no stage of the unit can undo, so the receiver's gain control can back off. It is a sticky summary, not a count. It is set by every sample that the data path accepts with ``in_i`` or ``in_q`` at -2048 (0x800) or +2047 (0x7FF). Samples that the data path does not accept leave it as it was: those that meet a BIST run, and a sample that meets the restart after a strobe error (the earlier of two strobes in adjacent cycles). No enable of the data path affects it. It is cleared by a write of 1 to STATUS bit 3 and by ``rst_n``, and neither ``ring_rst_n``, ``jtag_trst_n``, a strobe error nor the end of BIST clears it.
+
+A ring read takes its value at the fifth rising ``clk`` edge after the ``ring_clk`` edge that launches the access. Counting the rising ``clk`` edge that samples a sample's ``in_valid`` as edge 0, a read whose value is taken at edge 5 or later sees INPUT_CLIPPED set by that sample, and a read taken at edge 4 or earlier does not. The sample sets the bit at edge 4. A ring write takes effect at the sixth rising ``clk`` edge after its launch edge, so a write of 1 to bit 3 whose sixth edge is a full-scale sample's edge 4 leaves the bit set, and one whose sixth edge is edge 5 clears it.
 
 Notch registers
 ~~~~~~~~~~~~~~~
@@ -147,6 +151,7 @@ Requests that meet                                  Outcome
 Ring write and a dump or frame start in one cycle   The commit uses the pending value from before the write. The write is used at the next commit.
 Ring read of a status value and its update          The snapshot holds the value either before or after the update; the order is free.
 Ring write of STATUS and a new strobe error         The error stays set.
+Clear of INPUT_CLIPPED and a new clip in one cycle  The bit stays set (revision 2).
 Ring access and a BIST run                          Registers stay accessible; status values read as held.
 BIST start while samples flow                       The data path stops and restarts after BIST as after ``rst_n``; ``out_valid`` stays low until one latency after the first sample accepted after the restart.
 Tracker enable and a dump in one cycle              The tracker restarts from its start values; no correction is applied.
@@ -160,7 +165,7 @@ The TAP follows the IEEE 1149.1 state machine. The instruction register is 4 bit
 =============== ====== ============= ===========================================================
 Instruction     Code   DR length     Description
 =============== ====== ============= ===========================================================
-IDCODE          0x1    32            0x15A17001
+IDCODE          0x1    32            0x15A17001 (revision 1), 0x25A17001 (revision 2)
 MBIST_CONTROL   0x8    1             update with 1 starts BIST when none is running
 MBIST_STATUS    0x9    107           BIST results, captured in Capture-DR
 BYPASS          0xF    1             all other codes select BYPASS too

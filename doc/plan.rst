@@ -298,6 +298,25 @@ Each round makes these changes:
 
 ``flow/eco_check.tcl`` then reads each round's layout in a new session with the same parasitics and reports its slack and electrical misses. On run fp14 its figures equalled sign-off's to the picosecond (-0.1334 ns after round 1, -0.0678 ns after round 2). The stock final report and GDS steps run on round 2's layout.
 
+Revision 2
+----------
+
+Revision 2 adds ``STATUS.INPUT_CLIPPED`` (``doc/interface.rst``) and raises the IDCODE version from 1 to 2 (0x25A17001). It is made as an ECO on release 1.0's routed layout. The sources of release 1.0 stay as they are, so that ``make`` still rebuilds its layout, and ``eco/rev2.patch`` applied to a copy of ``rtl/``, ``tb/`` and ``model/`` gives revision 2's sources (``make rev2-source``, into ``build/rev2``).
+
+The flag is taken at the input. A flag from the transforms would not see a strong jammer: the Hann window bounds the input modulus, every forward stage divides its four-point sum by four with unit-modulus twiddles, so no forward value reaches a clamp, and an inverse clamp needs bins that excision has zeroed. The input stage registers one flag from the four full-scale compares of each sample that the data path accepts (``out_valid`` of the input stage and no hold), and the configuration registers keep it until it is cleared. Both sit in the west zone, so every new net is short.
+
+The edit is derived from the two revisions' synthesis (``make rev2-edit``). ``scripts/eco_edit.py`` simulates both netlists under the same 65,536 random values of every register, port and SRAM output, and takes two nets with equal values in every pattern as the same function. A register of revision 2 whose inputs differ from release 1.0's, or that is new, is changed. Its fan-in cone is copied from revision 2's netlist down to nets that release 1.0's layout already drives, which the edit finds by the instance and pin that drive them. The random comparison only chooses what to copy: sign-off's equivalence check proves the final netlist against revision 2's synthesis. The edit changes three registers (ring read data bit 3, IDCODE bits 28 and 29), adds two (``u_input.clipped``, ``u_config.input_clipped_flag``) and copies 68 logic cells.
+
+``flow/rev2_eco.tcl`` applies it to release 1.0's final layout (flow variant ``rev2``):
+
+- the old cones of the changed registers that no longer drive anything are removed;
+- every new cell starts at the mean position of the pins that it joins and is legalized into free sites with every other cell locked;
+- a new flip-flop is a scan flip-flop. Its clock comes from the nearest leaf of its clock's tree that drives only flip-flops and has fewer than eight loads, and its reset and scan enable from the nearest net of their buffer trees with room. It goes into the chain of the nearest flip-flop whose chain neighbour has the same clock and edge, ahead of that flip-flop, so no lockup latch is needed and the chains stay within one flip-flop of each other;
+- the changed nets are timed on placement estimates and every other net on release 1.0's sign-off parasitics (``flow/eco_parasitics.tcl``, extracted by round 2's check), and the repair of round 2 runs: ``repair_design`` with the same margins, then setup and hold repair with 0.05 ns of margin, under release 1.0's own worst slack on these parasitics (+0.100 ns setup, +0.083 ns hold), so that only the changed paths are touched. Cells of the repair are named ``rev2_repair_*``;
+- only the nets that changed are routed again, with antenna repair and the same handling of the router's remaining violations as round 2, then fill.
+
+``flow/eco_check.tcl`` reads the result in a session of its own, and the stock final report and GDS steps follow. ``signoff/jacksnipe_rev2.toml`` holds the result to release 1.0's layout (``[frozen]``) and to the ECO's budgets.
+
 Size
 ----
 

@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: scripts/bist_fault_netlist.sh NETLIST_OR_DATABASE WORK
+# usage: [SIGNOFF_CONFIG=FILE] scripts/bist_fault_netlist.sh NETLIST_OR_DATABASE WORK
 set -euo pipefail
 
 design=$(realpath -e "$1")
@@ -25,7 +25,7 @@ if [[ $design == *.odb ]]; then
 fi
 
 # fault bench and its runs from the sign-off configuration
-python3 - "$root/signoff/jacksnipe.toml" > bench.txt <<'EOF' || fail "no fault bench in the sign-off configuration"
+python3 - "$root/${SIGNOFF_CONFIG:-signoff/jacksnipe.toml}" > bench.txt <<'EOF' || fail "no fault bench in the sign-off configuration"
 import sys, tomllib
 with open(sys.argv[1], "rb") as config:
     benches = [bench for bench in tomllib.load(config).get("extra_bench", []) if bench["top"] == "jacksnipe_bist_fault_tb"]

@@ -1,10 +1,11 @@
 #!/bin/bash
-# usage: [BIST_OFFSET=CYCLES] scripts/bist_power.sh DATABASE WORK
+# usage: [BIST_OFFSET=CYCLES] [TB_DIR=DIR] scripts/bist_power.sh DATABASE WORK
 set -euo pipefail
 
 database=$(realpath -e "$1")
 work=$2
 root=$(cd "$(dirname "$0")/.." && pwd)
+tb=$(realpath -e "${TB_DIR:-$root/tb}")
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 sram=RM_IHPSG13_1P_64x64_c2_bm_bist
 sram_models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -57,7 +58,7 @@ verilator --binary --timing --trace --trace-underscore --timescale 1ns/1ps -j 3 
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-LATCH -Wno-COMBDLY -Wno-MULTIDRIVEN -Wno-ZERODLY \
   +define+FUNCTIONAL cells.v "$root/tests/scan/clock_gate_model.v" \
   "$sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram_models/$sram.v" netlist.v \
-  "$root/tb/ring_node_model.sv" "$root/tb/ring_host.sv" "$root/tb/jtag_driver.sv" "$root/tb/jacksnipe_tb.sv" \
+  "$tb/ring_node_model.sv" "$tb/ring_host.sv" "$tb/jtag_driver.sv" "$tb/jacksnipe_tb.sv" \
   "$root/tests/power/power_tb.sv" > verilator.log 2>&1 || { tail -20 verilator.log >&2; fail "no simulation model"; }
 
 # The testbench reads its vectors from tests/cases below the working directory.
