@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 
 .PHONY: ci synth floorplan place place-timing place-report place-picture early check-floorplan check-chains chains scan-shift clean \
 	final final-report eco-stage eco-check1 eco-round2 signoff own-checks reset-four-state check-layout bist-power views \
-	layout-picture bist-fault rev2-checks view-set rev2-picture
+	layout-picture bist-fault rev2-checks view-set rev2-picture rev2-record
 
 ci:
 	python3 -m unittest discover -s model
@@ -301,4 +301,9 @@ rev2-final: rev2-edit
 rev2-picture:
 	DATABASE=$(REV2_FINAL) BOXES=$(WORK)/rev2_region.txt ECO_CELLS="rev2* u_input.clipped* u_config.input_clipped_flag*" \
 	  openroad -no_splash -exit scripts/eco_region.tcl
-	python3 scripts/eco_picture.py $(WORK)/rev2_region.txt $(WORK)/rev2_region.png 1200
+	python3 scripts/eco_picture.py $(WORK)/rev2_region.txt $(WORK)/rev2_region.png 1000
+
+# revision 2's rows of the sign-off record, which --record writes into runs/signoff.csv
+rev2-record:
+	awk -F, 'NR == 1 || $$1 == "jacksnipe_rev2"' runs/signoff.csv > runs/rev2_signoff.csv
+	test $$(wc -l < runs/rev2_signoff.csv) -gt 1

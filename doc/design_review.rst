@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the statement of work before design work began, by working concrete cases through it. A second review of the plan added three cases (R2-1 to R2-3). Each row gives the failing case, its severity, the fix now in the specification and the test or run that covers it. Every cover has a passing test or run. The runs are described under ``runs/``.
+The plan was reviewed against the statement of work before design work began, by working concrete cases through it. A second review of the plan added three cases (R2-1 to R2-3), and the review of revision 2 (``doc/plan.rst``, section Revision 2) six more (E-1 to E-6). Each row gives the failing case, its severity, the fix now in the specification and the test or run that covers it. Every cover has a passing test or run. The runs are described under ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -127,3 +127,33 @@ The plan was reviewed against the statement of work before design work began, by
      - serious
      - The held command, address and data have no reset, and the core delays the synchronized request two cycles more than the synchronized ring reset, which blocks it.
      - bench run ``reset_ring`` (reset swept across a write; the register holds either the old or the new value)
+   * - E-1
+     - A clip flag taken from the transforms never sets for a strong jammer with excision off: the window and the division by four in every forward stage keep forward values off the clamps, and an inverse clamp needs zeroed bins.
+     - serious
+     - The flag is taken at the input, from an accepted sample at -2048 or +2047 on ``in_i`` or ``in_q``.
+     - revision 2's bench run ``passthrough`` (full scale on I and on Q at each polarity sets the bit, one step inside does not); model tests of ``InputClippedTest``
+   * - E-2
+     - A transform flag sampled with the frame's excision count misses clamps in the later inverse stages.
+     - serious
+     - Moot with E-1. The specification gives the clock edge from which a read sees the bit.
+     - revision 2's bench run ``ring`` (a read at edge 5 after a full-scale sample sees the bit, one at edge 4 does not; a clear at edge 4 leaves it set, at edge 5 clears it)
+   * - E-3
+     - The engine computes on stale data in drain steps and after a hold, so an unqualified clamp flag sets with no overflow.
+     - serious
+     - Moot with E-1. Only samples that the data path accepts count.
+     - revision 2's bench runs ``mbist`` (full-scale samples during a BIST run) and ``strobe`` (full scale on the earlier of two adjacent strobes) leave the bit unchanged
+   * - E-4
+     - A sticky bit and a per-frame count read by separate accesses cannot be paired.
+     - minor
+     - Moot with E-1. The bit is a sticky summary for gain control, as the interface specification says.
+     - none needed beyond the specification
+   * - E-5
+     - A flag in column D driving the configuration registers in the west zone needs a net of over 3,000 um (about 520 fF against 300 fF), with no repair planned.
+     - serious
+     - The input flag keeps every new net in the west zone, and the ECO runs the post-route repair of round 2 on the changed nets.
+     - sign-off electrical and slack of revision 2 at the slow and fast corners (run ``rev2``)
+   * - E-6
+     - The version change alters IDCODE bits 28 and 29, and synthesis folded both constants into the capture logic.
+     - minor
+     - Both cones are rebuilt by the edit and listed in the ECO's record and ``[frozen]`` exceptions.
+     - gate simulation of every bench run on revision 2's final netlist reads 0x25A17001 (run ``rev2``), and on release 1.0's reads 0x15A17001 (run ``rel1``)

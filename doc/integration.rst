@@ -6,7 +6,9 @@ Jacksnipe-AJ is delivered as a hard block for the chip top. The chip carries one
 Views
 -----
 
-``make views`` writes the hand-off views of the signed-off layout into ``build/jacksnipe/handoff/``. They are built from the layout, never committed.
+``make views`` writes the hand-off views of release 1.0 into ``build/jacksnipe/handoff/`` and those of revision 2 into ``build/jacksnipe/handoff_rev2/``. They are built from the layouts, never committed.
+
+Revision 2 is an ECO on release 1.0's layout (``doc/plan.rst``, section Revision 2). Its outline, pins, pin order, supply straps and placement are release 1.0's, so the abstract, the pin order and the supply taps are the same for both revisions, and a chip floorplanned with release 1.0 takes revision 2 without change. Its netlist, SPEF, timing models and chain definition differ: they hold the new flip-flops and the cells of the edit, and two chains are one flip-flop longer. The registers at the ports are the same, so the port timing moves only with the parasitics of the rerouted nets. Revision 2 reads 0x25A17001 in IDCODE and has ``STATUS.INPUT_CLIPPED``; release 1.0 reads 0x15A17001.
 
 =========================== =====================================================================
 File                        Contents

@@ -196,7 +196,7 @@ Scan
 Results
 -------
 
-Measured by the testbench on the RTL (``signoff run --only bench``, eleven runs):
+Measured by the testbench on the RTL (``signoff run --only bench``, twelve runs):
 
 ============================== ============ =====================
 Figure                         Value        Limit

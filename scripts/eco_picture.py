@@ -27,6 +27,11 @@ for kind, *values in sorted(rows[1:], key=lambda row: row[0] == "eco"):
     right = min(width - 1, int((x1 - window[0]) * scale) - 1)
     bottom = max(0, int((y0 - window[1]) * scale))
     top = min(height - 1, int((y1 - window[1]) * scale) - 1)
+    # an ECO cell is drawn at least 6 pixels wide and high, so that it shows at this scale
+    if kind == "eco":
+        x, y = (left + right) // 2, (bottom + top) // 2
+        left, right = max(0, min(left, x - 3)), min(width - 1, max(right, x + 3))
+        bottom, top = max(0, min(bottom, y - 3)), min(height - 1, max(top, y + 3))
     for y in range(bottom, top + 1):
         for x in range(left, right + 1):
             pixels[y][x] = colours[kind]

@@ -1,0 +1,17 @@
+name,figure,value
+jacksnipe_rev2,bench_latency_cycles,2251
+jacksnipe_rev2,bench_output_interval_cycles,6
+jacksnipe_rev2,cell_area_um2,1.42943e+06
+jacksnipe_rev2,core_area_um2,4.13521e+06
+jacksnipe_rev2,die_area_um2,4.21858e+06
+jacksnipe_rev2,excepted_endpoints,45812
+jacksnipe_rev2,exceptions,39
+jacksnipe_rev2,hold_slack_ns,0.088147
+jacksnipe_rev2,latency_spread_cycles,0
+jacksnipe_rev2,max_delays_ns,116.944
+jacksnipe_rev2,period_ns,6.944
+jacksnipe_rev2,power_mw,170.267
+jacksnipe_rev2,setup_slack_ns,0.1032
+jacksnipe_rev2,synth_cells,75824
+jacksnipe_rev2,timed_endpoints,121563
+jacksnipe_rev2,wire_length_um,5.47344e+06
