@@ -1,5 +1,5 @@
 Run fp10: power grid rebuilt on the rails, clock fanout split
-============================================================
+=============================================================
 
 Run ``fp10`` took the frozen RTL from synthesis to GDS with ``make final`` on eight threads, with three changes against ``fp9``: the Metal5 straps centred on rails of their own supply and the grid check after the grid step (``flow/pdn.tcl``, ``flow/pdn_check.tcl``), a leaf buffer beside each macro on the SRAM clock branch and clock nets over eight loads split behind new buffers (``flow/cts.tcl``), and a fanout limit of 8 in the flow's constraints. The TopVia1 fix (``flow/pdn_vias.tcl``) and the flow's false path from ``scan_in`` came after the run had passed the grid step, so this run still has the doubled TopVia1 arrays at every strap crossing.
 

@@ -1,5 +1,5 @@
 Run fp11: repair margins, stopped at global route
-================================================
+=================================================
 
 Run ``fp11`` took the frozen RTL from synthesis towards GDS with ``make final`` on eight threads, with three changes against ``fp10``: the TopVia1 fix in the grid step (``flow/pdn_vias.tcl``), the flow's false path for setup from ``scan_in`` into the ring and TAP domains, and a slew and capacitance margin of 20% for every ``repair_design`` of the flow (``SLEW_MARGIN`` and ``CAP_MARGIN``). It stopped at global route.
 

@@ -54,6 +54,10 @@ Sign-off
 
 ``runs/rev2_signoff.csv`` holds its recorded figures (``make rev2-record`` copies revision 2's rows of ``runs/signoff.csv``).
 
+The release run, ``signoff run signoff/jacksnipe_rev2.toml --release -j 8`` (20:16 to 20:36), ended ``SIGNOFF PASS jacksnipe_rev2: 31 passed``, with its record within 2% of the figures above. At a release only the design's own testbench counts: 27 of 30 mutants and 17 of 20 in control logic, the same six survivors as release 1.0's (``runs/mutants.rst``). A first try, run beside a second full sign-off, the views and CI, was killed by the kernel for want of memory (11 GB in one process) and is not counted. ``signoff run signoff/jacksnipe.toml -j 6`` on release 1.0's layout, with the settings now shared through ``signoff/jacksnipe.common.toml``, ended ``SIGNOFF PASS jacksnipe: 30 passed`` (``lock`` now judged as well).
+
+``make views`` for revision 2 (``make view-set`` with revision 2's database): pin order passes (53 west, 42 east), abstract 95 + 2 pins, three timing models of 127 arc sets, netlist of 89,894 instances with no SPEF warning, func setup +0.103 ns in OpenSTA. Port groups at the slow corner: ``in_*`` +2.242 / +0.512 ns, ``out_*`` +2.232 / +0.556 ns, ``jtag_tdo`` +1.269 ns setup. The chain definition holds ``u_config.input_clipped_flag`` at position 185 of chain 1 and ``u_input.clipped`` at position 188 of chain 3. Release 1.0's views were written again with the reorganized Makefile and read back with no warning.
+
 Sign-off's slack in the functional mode, worst of each corner (release 1.0 from run ``rel1``):
 
 ============= ============ ============ ============ ============
@@ -89,7 +93,18 @@ Own checks
 
 ``make rev2-checks`` on run rev2's layout:
 
-OWN_CHECKS
+========================= ================================================================
+Check                     Result
+========================= ================================================================
+hold cells, supply taps   701 cells, 11,447 um2 of 1,429,433 um2 (0.80%); five sources a rail
+four-state reset          RESET PASS: 2,448 cycles and 36 output strobes, every output known
+BIST power                workload 174.78 mW, BIST 135.54 mW (ratio 0.775), BIST POWER PASS
+BIST fault testbench      both cases BENCH PASS on the final netlist, IDCODE 0x25A17001
+floorplan                 8 of 8 items, utilization 52.9%
+chains                    8 chains of 1087/1088/1087/1088/1087/1087/1087/1087 flops, spread
+                          0.09%, 2 lockup latches, one at each change of clock
+scan shift                all 8 chains passed on the final netlist
+========================= ================================================================
 
 Not run or open
 ---------------

@@ -36,4 +36,6 @@ fp14b      GDS, sign-off     +0.110   0.0          +0.099    0          0 (0) 1,
 fp14c      GDS, sign-off     +0.109   0.0          +0.099    0          0 (0) 1,428,069    ``fp14.rst``
 fp15       GDS, sign-off     +0.103   0.0          +0.088    0          0 (0) 1,429,199    ``fp15.rst``
 rel1       GDS, sign-off     +0.103   0.0          +0.088    0          0 (0) 1,429,199    ``rel1.rst``
+rev2 try 1 ECO, sign-off     +0.038   0.0          +0.088    n/a        0 (0) 1,429,448    ``rev2.rst``
+rev2       ECO, sign-off     +0.103   0.0          +0.088    n/a        0 (0) 1,429,433    ``rev2.rst``
 ========== ================= ======== ============ ========= ========== ===== ============ ====================
