@@ -257,7 +257,7 @@
    localparam longint FOREVER = 64'h7FFF_FFFF_FFFF_FFFF;
  
    localparam int PASSTHROUGH = 0;
-@@ -365,6 +365,85 @@
+@@ -365,6 +365,86 @@
    longint flush_at = -1;
    int stream = 0;
  
@@ -313,7 +313,8 @@
 +  endfunction
 +
 +  // A strobe driven in cycle c is sampled at edge c + 1 and sets the bit at edge c + 5, unless the
-+  // next strobe comes in the adjacent cycle and restarts the data path under it.
++  // next strobe comes in the adjacent cycle and restarts the data path under it. A strobe two or
++  // more cycles later, or none at all, leaves it counted.
 +  function automatic void clip_strobe(input bit counts);
 +    if (clip_candidate >= 0 && cycle == clip_candidate + 1)
 +      clip_candidate = -1;
@@ -343,7 +344,7 @@
    // outputs that may still come when the data path restarts are given a deadline
    function automatic void flush(input int grace);
      foreach (pending[i]) begin
-@@ -375,10 +454,19 @@
+@@ -375,10 +455,19 @@
    endfunction
  
    always @(posedge clk) begin
@@ -365,7 +366,7 @@
      if (flush_at == cycle) begin
        flush(8);
        flush_at = -1;
-@@ -387,6 +475,11 @@
+@@ -387,6 +476,11 @@
        sample_t record;
        probe_request = 1'b0;
        in_valid <= 1'b1;
@@ -377,7 +378,7 @@
        record.cycle = cycle;
        record.stream = -1;
        record.index = -1;
-@@ -403,15 +496,28 @@
+@@ -403,15 +497,28 @@
          flush(8);
          stream++;
          feed_index = 0;
@@ -407,7 +408,7 @@
        record.must = feed_must && !feed_forbidden;
        record.deadline = feed_forbidden ? 0 : FOREVER;
        pending.push_back(record);
-@@ -446,8 +552,23 @@
+@@ -446,8 +553,23 @@
      flush_at = last_strobe + SLOT;
    endtask
  
@@ -433,7 +434,7 @@
      while (cycle != last_strobe)
        @(negedge clk);
      next_strobe = last_strobe + cycles;
-@@ -531,8 +652,13 @@
+@@ -531,8 +653,13 @@
      last_output = cycle;
    endfunction
  
@@ -448,7 +449,7 @@
  
    always @(negedge clk) begin
      if (checked_stream != stream) begin
-@@ -726,6 +852,11 @@
+@@ -726,6 +853,11 @@
      return dut_first ? 8'(target) : 8'(1 - target);
    endfunction
  
@@ -460,7 +461,7 @@
    task automatic ring_access(input int target, input logic write, input logic [7:0] address, input logic [7:0] data,
                               output logic [7:0] result, output logic executed, output logic ok);
      int length;
-@@ -737,9 +868,15 @@
+@@ -737,9 +869,15 @@
        kind = "write";
      hops = hops_for(target);
      host.request(hops, write, address, data);
@@ -476,7 +477,7 @@
      if (!ok) begin
        fail($sformatf("no reply to %s of %02x at node %0d", kind, address, target));
        return;
-@@ -994,9 +1131,86 @@
+@@ -994,9 +1132,86 @@
      tap_check_idcode(what);
    endtask
  
@@ -565,7 +566,7 @@
    endtask
  
    task automatic clear_strobe_error();
-@@ -1110,7 +1324,7 @@
+@@ -1110,7 +1325,7 @@
      wait_cycles(8);
      expect_register(IDENT, 8'hA5);
      read_status(value);
@@ -574,7 +575,7 @@
      batch.delete();
      for (int address = 0; address < 256; address++)
        if (writable_mask(8'(address)) == 8'h00 && address != STATUS)
-@@ -1195,8 +1409,35 @@
+@@ -1195,8 +1410,35 @@
      stream_start(PASSTHROUGH);
      wait_outputs(64);
      read_status(value);
@@ -611,7 +612,7 @@
      finish_run();
    endtask
  
-@@ -1442,6 +1683,28 @@
+@@ -1442,6 +1684,28 @@
      end
      wait_outputs(600);
  
@@ -640,7 +641,7 @@
      finish_run();
    endtask
  
-@@ -1471,6 +1734,17 @@
+@@ -1471,6 +1735,17 @@
      // registers stay accessible, and DONE is clear while the run goes on
      read_status(value);
      check(value[2] == 1'b1, $sformatf("STATUS reads %02x during BIST", value));
@@ -658,7 +659,7 @@
      expect_register(CONTROL, 8'(config_value(WORKLOAD, CONTROL)), 8'h07, " during BIST");
      bist_status(status);
      check(status[0] == 1'b0, "MBIST_STATUS DONE set while a run goes on");
-@@ -1478,6 +1752,7 @@
+@@ -1478,6 +1753,7 @@
      check_bist_pass(status, "after a run in mid-traffic");
      read_status(value);
      check(value[2] == 1'b0, $sformatf("STATUS reads %02x after BIST", value));
@@ -666,7 +667,34 @@
  
      // zeros from a fresh start give zeros, whatever the memories last held
      while (promoted_outputs == 0 && cycle < started + BIST_CYCLES_MAX + latency)
-@@ -1569,18 +1844,38 @@
+@@ -1559,6 +1835,26 @@
+       fail($sformatf("FREQ of tracker %0d reads %08x%s, F0 is %08x", tracker, frequency, what, expected));
+   endtask
+ 
++  // a full-scale sample on an early strobe or on the strobe before it, both of which the unit takes
++  task automatic early_clip_case(input int cycles, input bit on_early, input logic [23:0] word);
++    logic [7:0] value;
++    string where;
++    where = on_early ? "the early strobe" : "the strobe before it";
++    dut_write(STATUS, 8'h09);
++    read_status(value);
++    check(value[3] === 1'b0 && value[0] === 1'b0, $sformatf("STATUS reads %02x after writing 1 to bits 3 and 0", value));
++    if (on_early) begin
++      stream_early(cycles);
++      inject_sample(word, 1'b1);
++    end else begin
++      inject_sample(word);
++      stream_early(cycles, 1'b1);
++    end
++    read_status(value);
++    check(value[0] === 1'b1, $sformatf("STATUS.STROBE_ERROR not set after a strobe %0d cycles early (STATUS %02x)", SLOT - cycles, value));
++    check(value[3] === 1'b1, $sformatf("STATUS reads %02x after full scale on %s, with strobes %0d cycles apart", value, where, cycles));
++  endtask
++
+   // missing, early and doubled strobes each restart the data path with the configuration kept
+   task automatic run_strobe();
+     logic [7:0] value;
+@@ -1569,18 +1865,55 @@
      read_status(value);
      check(value[0] == 1'b0, $sformatf("STATUS reads %02x with regular strobes", value));
  
@@ -699,6 +727,23 @@
      wait_outputs(24, " after an early strobe");
  
 -    stream_early(1);
++    // full scale on the last strobe before a missing one, which the unit has taken
++    clear_input_clipped(" before a missing strobe");
++    inject_sample(24'h7FF000);
++    stream_gap(3 * SLOT);
++    read_status(value);
++    check(value[0] === 1'b1, $sformatf("STATUS.STROBE_ERROR not set after a missing strobe (STATUS %02x)", value));
++    check(value[3] === 1'b1, $sformatf("STATUS reads %02x after full scale on the last strobe before a missing one", value));
++
++    // early strobes 2 to 5 cycles on
++    for (int cycles = 2; cycles <= 5; cycles++) begin
++      early_clip_case(cycles, 1'b0, {cycles[0] ? 12'h800 : 12'h7FF, 12'h123});
++      early_clip_case(cycles, 1'b1, {12'h321, cycles[0] ? 12'h7FF : 12'h800});
++    end
++    dut_write(STATUS, 8'h09);
++    read_status(value);
++    check(value[3] === 1'b0 && value[0] === 1'b0, $sformatf("STATUS reads %02x after writing 1 to bits 3 and 0", value));
++
 +    // the earlier of two strobes in adjacent cycles meets the restart, so its full scale is not taken
 +    inject_sample(24'h7FF123);
 +    stream_early(1, 1'b1);
@@ -708,7 +753,7 @@
      expect_strobe_error("strobes in adjacent cycles");
      wait_outputs(300, " after strobes in adjacent cycles");
      read_status(value);
-@@ -1615,6 +1910,13 @@
+@@ -1615,6 +1948,13 @@
      end
      stream_start(WORKLOAD);
      wait_outputs(64, " after the input resumed");
@@ -722,7 +767,7 @@
      finish_run();
    endtask
  
-@@ -1632,6 +1934,17 @@
+@@ -1632,6 +1972,17 @@
      stream_start(WORKLOAD);
      wait_outputs(16);
  
@@ -740,7 +785,7 @@
      for (int position = 0; position < 14; position++) begin
        int length;
        logic [63:0] bytes;
-@@ -1711,7 +2024,7 @@
+@@ -1711,7 +2062,7 @@
        expect_register(THRESHOLD_0, 8'h00, 8'hFF, $sformatf(" after rst_n following %0d transfers", count));
        wait_cycles(30);
        read_status(value);
@@ -749,7 +794,7 @@
        if (value[0])
          clear_strobe_error();
        stream_start(PASSTHROUGH);
-@@ -1779,14 +2092,20 @@
+@@ -1779,14 +2130,20 @@
        for (int i = 1; i < count; i++)
          expect_register(IDENT, 8'hA5);
        dut_write(STATUS, 8'h01);
@@ -770,7 +815,7 @@
  
      for (int first_after = 1; first_after <= 3; first_after++)
        ring_reset_mid_packet(first_after);
-@@ -1824,22 +2143,33 @@
+@@ -1824,22 +2181,33 @@
      wait_outputs(200, " across TAP resets");
  
      // after one and after two complete runs, a TAP reset starts nothing
@@ -804,7 +849,7 @@
      // in a running BIST
      stream_stop();
      bist_start();
-@@ -1898,6 +2228,8 @@
+@@ -1898,6 +2266,8 @@
      apply_config(WORKLOAD);
      stream_start(WORKLOAD);
      wait_outputs(8);
@@ -813,7 +858,7 @@
      tap_instruction(IR_MBIST_STATUS);
      fork
        host.request(8'h00, 1'b1, CONTROL, 8'h07);
-@@ -1930,7 +2262,7 @@
+@@ -1930,7 +2300,7 @@
      join
      check_reset_table(1'b0, "after all resets");
      read_status(value);

@@ -54,6 +54,8 @@ Sign-off
 
 ``runs/rev2_signoff.csv`` holds its recorded figures (``make rev2-record`` copies revision 2's rows of ``runs/signoff.csv``).
 
+After these runs the ``strobe`` run of revision 2's testbench gained two cases: a full-scale sample on the last strobe before a missing one, and full scale on either strobe around an early strobe 2 to 5 cycles after the previous one, which must all count. Each was seen to fail on an RTL copy that loses such samples. ``signoff run signoff/jacksnipe_rev2.toml --only bench,gatesim,coverage,mutants`` with the extended testbench on run rev2's layout then passed all four checks (gate simulation of every run on the final netlist included).
+
 The release run, ``signoff run signoff/jacksnipe_rev2.toml --release -j 8`` (20:16 to 20:36), ended ``SIGNOFF PASS jacksnipe_rev2: 31 passed``, with its record within 2% of the figures above. At a release only the design's own testbench counts: 27 of 30 mutants and 17 of 20 in control logic, the same six survivors as release 1.0's (``runs/mutants.rst``). A first try, run beside a second full sign-off, the views and CI, was killed by the kernel for want of memory (11 GB in one process) and is not counted. ``signoff run signoff/jacksnipe.toml -j 6`` on release 1.0's layout, with the settings now shared through ``signoff/jacksnipe.common.toml``, ended ``SIGNOFF PASS jacksnipe: 30 passed`` (``lock`` now judged as well).
 
 ``make views`` for revision 2 (``make view-set`` with revision 2's database): pin order passes (53 west, 42 east), abstract 95 + 2 pins, three timing models of 127 arc sets, netlist of 89,894 instances with no SPEF warning, func setup +0.103 ns in OpenSTA. Port groups at the slow corner: ``in_*`` +2.242 / +0.512 ns, ``out_*`` +2.232 / +0.556 ns, ``jtag_tdo`` +1.269 ns setup. The chain definition holds ``u_config.input_clipped_flag`` at position 185 of chain 1 and ``u_input.clipped`` at position 188 of chain 3. Release 1.0's views were written again with the reorganized Makefile and read back with no warning.
