@@ -111,6 +111,6 @@ scan shift                all 8 chains passed on the final netlist
 Not run or open
 ---------------
 
-- The layout was made from run ``rel1``'s database in that run's build folder, not by a clean-checkout ``make signoff``; that run is still to be made.
+- The layout was made from run ``rel1``'s database in that run's build folder. The clean-checkout ``make signoff`` came later, as run ``rel11``, and rebuilt the same layout (``runs/rel11.rst``).
 - Synthesis maps the top level as one unit, so the read multiplexer's bit 3 came out restructured and was copied whole (35 cells), where a hand edit would need about 3.
 - The clock leaves of the two new flip-flops were chosen by distance and fanout only; the skew that they add was judged by sign-off's ``clocks`` check, not by the tree builder.

@@ -38,4 +38,6 @@ fp15       GDS, sign-off     +0.103   0.0          +0.088    0          0 (0) 1,
 rel1       GDS, sign-off     +0.103   0.0          +0.088    0          0 (0) 1,429,199    ``rel1.rst``
 rev2 try 1 ECO, sign-off     +0.038   0.0          +0.088    n/a        0 (0) 1,429,448    ``rev2.rst``
 rev2       ECO, sign-off     +0.103   0.0          +0.088    n/a        0 (0) 1,429,433    ``rev2.rst``
+rel11      GDS, sign-off     +0.103   0.0          +0.088    0          0 (0) 1,429,199    ``rel11.rst``
+rel11 rev2 ECO, sign-off     +0.103   0.0          +0.088    n/a        0 (0) 1,429,433    ``rel11.rst``
 ========== ================= ======== ============ ========= ========== ===== ============ ====================

@@ -8,7 +8,7 @@ Jacksnipe-AJ is the interference mitigation unit of one band of a multi-frequenc
 
 Release 1.0 is revision 1: commit `4fec1fd` with the layout of run `rel1`, signed off. Run `rel1` rebuilt the design from a clean checkout of commit `e010367` with `make signoff` in 3 h 16 min to the GDS on eight threads, its whole `signoff run` ended SIGNOFF PASS (29 passed), the project's own checks passed, and `signoff run --release` with commit `4fec1fd` on that layout ended SIGNOFF PASS. `runs/rel1.rst` describes it.
 
-Revision 2 adds `STATUS.INPUT_CLIPPED` and the IDCODE version 2 (0x25A17001), as an ECO on release 1.0's layout (`doc/plan.rst`, section Revision 2). Its sources are release 1.0's with `eco/rev2.patch` applied to a copy, and `flow/rev2_eco.tcl` applies the edit that `scripts/eco_edit.py` derives from both revisions' synthesis: 70 cells added, 61 removed, none moved or resized, 499 nets rerouted. On run `rev2`, built on run `rel1`'s final database, `signoff run signoff/jacksnipe_rev2.toml` ended SIGNOFF PASS (30 passed, `frozen` among them) and the project's own checks passed on its layout (`runs/rev2.rst`). On that layout, `signoff run signoff/jacksnipe_rev2.toml --release` ended SIGNOFF PASS (31 passed), `make views` wrote and read back revision 2's views, and `signoff/jacksnipe.toml`, which now shares its settings with revision 2's configuration, still gave SIGNOFF PASS (30 passed) on release 1.0's layout. Release 1.1 is to be revision 2 once a clean-checkout `make signoff`, which builds both revisions and judges both, has passed; that run has not been made yet, so revision 2 is signed off only on a layout built from run `rel1`'s database.
+Release 1.1 is revision 2: commit `20b7794` with the layouts of run `rel11`, signed off. Revision 2 adds `STATUS.INPUT_CLIPPED` and the IDCODE version 2 (0x25A17001), as an ECO on release 1.0's layout (`doc/plan.rst`, section Revision 2). Its sources are release 1.0's with `eco/rev2.patch` applied to a copy, and `flow/rev2_eco.tcl` applies the edit that `scripts/eco_edit.py` derives from both revisions' synthesis: 70 cells added, 61 removed, none moved or resized, 499 nets rerouted. Run `rel11` is `make signoff` in a clean checkout of commit `20b7794` on eight threads. It rebuilt release 1.0 in 2 h 23 min and revision 2 on it in 23 min, both layouts the same as runs `rel1` and `rev2` line for line, and both `signoff run`s ended SIGNOFF PASS (`jacksnipe` 29 passed, `jacksnipe_rev2` 30 passed with `frozen`). The project's own checks passed on both layouts, and `signoff run signoff/jacksnipe_rev2.toml --release` on revision 2's layout ended SIGNOFF PASS. `runs/rev2.rst` describes the ECO and `runs/rel11.rst` the clean run.
 
 ![revision 2's cells (red) among release 1.0's (grey) in the west zone and column A, with an input overlap bank in green; run rev2](runs/rev2_region.png)
 
@@ -16,7 +16,7 @@ The block is one level, so flat timing across a hierarchy does not apply.
 
 ## Targets
 
-Release 1.0's figures are from run `rel1`: its `make signoff`, its release run and `make views`. Revision 2's are from run `rev2`: its `signoff run`, release run, own checks and `make views`. Timing is sign-off's, with extracted parasitics and 5% OCV, and each mode's setup and hold figure is the worst of the slow, typical and fast corners. The port rows marked slow come from the hand-off netlist's read-back in OpenSTA at the slow corner.
+Release 1.0's figures are from run `rel1`: its `make signoff`, its release run and `make views`. Revision 2's are from run `rev2`: its `signoff run`, release run, own checks and `make views`. Run `rel11` rebuilt both layouts from a clean checkout, the same line for line, and its sign-off figures equal these. Timing is sign-off's, with extracted parasitics and 5% OCV, and each mode's setup and hold figure is the worst of the slow, typical and fast corners. The port rows marked slow come from the hand-off netlist's read-back in OpenSTA at the slow corner.
 
 | Target | Specification | Release 1.0 (run `rel1`) | Revision 2 (run `rev2`) | Shown by |
 |---|---|---|---|---|
@@ -55,10 +55,9 @@ Release 1.0's figures are from run `rel1`: its `make signoff`, its release run a
 
 ## Open and not run
 
-- Revision 2 has not been built by a clean-checkout `make signoff`. Run `rev2` applied the committed ECO (flow inputs of commit `79e8c96`) to run `rel1`'s final database in that run's build folder, and the sign-off, release run, own checks and views ran on that layout. Release 1.1 waits for the clean run of both revisions.
 - The ECO repeats the router-violation loop of release 1.0's `flow/eco.tcl`, whose scripts stay frozen.
 - Synthesis maps the top level as one unit, so the edit copies bit 3 of the ring read multiplexer whole (35 of its 68 logic cells).
-- The kit's extra DRC decks (wells, latch-up and others) are outside the sign-off tool's release scope for designs of over 10,000 cells and were not run on `rel1`. On run `fp10` they found nothing in decks 0, 1, 2, 3 and 5, and the latch-up deck had not finished after four hours on one thread. The density rules were not checked.
+- The kit's extra DRC decks (wells, latch-up and others) are outside the sign-off tool's release scope for designs of over 10,000 cells and were not run on `rel1` or `rel11`. On run `fp10` they found nothing in decks 0, 1, 2, 3 and 5, and the latch-up deck had not finished after four hours on one thread. The density rules were not checked.
 - Six mutants survive the design's own testbench. Mutants 26 and 106 are caught only by the BIST fault testbench, which a release does not count, and no faulty memory model was added to the design's own testbench. For mutants 9, 25, 90 and 101 no input can change a port, as `runs/mutants.rst` explains. Revision 2's own draw leaves four survivors, the same four kinds (two registers of the FFT arithmetic without reset, `u_notch_0.phase[8]` stuck at 0, `u_mbist.element[1]` inverted).
 - The timing models describe the functional mode only. The test modes must be timed flat on the hand-off netlist and SPEF (`doc/integration.rst`).
 - The base flow still places some read registers and BIST drivers far from their SRAM pins. The post-route repair buffers those pins, and a planned BIST broadcast tree along the strip was not built.
