@@ -20,14 +20,11 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 
 .PHONY: ci synth floorplan place place-timing place-report place-picture early check-floorplan check-chains chains scan-shift clean \
 	final final-report eco-stage eco-check1 eco-round2 signoff own-checks reset-four-state check-layout bist-power views \
-	layout-picture bist-fault rev2-checks view-set rev2-picture rev2-record
+	layout-picture bist-fault view-set
 
 ci:
 	python3 -m unittest discover -s model
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
-	$(MAKE) --no-print-directory rev2-source
-	python3 -m unittest discover -s $(REV2)/model
-	signoff run signoff/jacksnipe_rev2.toml --only lock,design,bench
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-chains
@@ -169,15 +166,11 @@ PYTHON_EXE ?= python3
 layout-picture: $(FINAL)
 	$(PYTHON_EXE) scripts/layout_picture.py $(ECO_RESULTS)/6_final.gds $(WORK)/layout.png 1600
 
-# sign-off: release 1.0, then revision 2 as an ECO on it; the command and the project's own checks
-# on each final layout and netlist
+# sign-off: the command and the project's own checks on the final layout and netlist
 signoff: final
-	$(MAKE) --no-print-directory rev2-final
 	status=0; \
-	signoff run signoff/jacksnipe.toml || status=1; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	signoff run signoff/jacksnipe_rev2.toml || status=1; \
-	$(MAKE) --no-print-directory -k rev2-checks || status=1; \
 	exit $$status
 
 CHECKS ?= $(WORK)
@@ -187,13 +180,7 @@ own-checks: check-layout reset-four-state bist-power bist-fault
 	$(MAKE) --no-print-directory check-floorplan PLACED=$(FINAL)
 	$(MAKE) --no-print-directory check-chains scan-shift SCAN_DATABASE=$(FINAL)
 
-rev2-checks:
-	mkdir -p $(WORK)/rev2_checks
-	$(MAKE) --no-print-directory -k own-checks FINAL=$(REV2_FINAL) CHECKS=$(WORK)/rev2_checks \
-	  CHAINS=$(WORK)/rev2_checks/jacksnipe_chains.tsv TB_DIR=$(CURDIR)/$(REV2)/tb \
-	  SIGNOFF_CONFIG=signoff/jacksnipe_rev2.toml
-
-# the supply taps stand in the configuration that both revisions share
+# the supply taps stand in the shared sign-off settings
 check-layout:
 	DATABASE=$(FINAL) SIGNOFF_CONFIG=signoff/jacksnipe.common.toml openroad -no_splash -exit scripts/check_layout.tcl
 
@@ -217,10 +204,7 @@ $(FINAL):
 	$(MAKE) --no-print-directory final
 
 views: $(FINAL) $(SRAM_LIBS)
-	[ -f $(REV2_FINAL) ] || $(MAKE) --no-print-directory rev2-final
 	$(MAKE) --no-print-directory view-set
-	$(MAKE) --no-print-directory view-set FINAL=$(REV2_FINAL) HANDOFF=$(WORK)/handoff_rev2 \
-	  VIEW_LOGS=$(WORK)/handoff_rev2_logs
 
 view-set:
 	mkdir -p $(HANDOFF) $(VIEW_LOGS)
@@ -242,68 +226,3 @@ view-set:
 	HANDOFF=$(HANDOFF) VIEWS=$(VIEWS) sta -no_splash -exit scripts/read_netlist.tcl > $(VIEW_LOGS)/read_netlist.log; \
 	  status=$$?; cat $(VIEW_LOGS)/read_netlist.log; exit $$status
 	@! grep -m 5 "^Warning" $(VIEW_LOGS)/read_netlist.log
-
-# Revision 2, an ECO on the released layout: eco/rev2.patch applied to a copy of the sources, which
-# sign-off reads as the design (signoff/jacksnipe_rev2.toml); its synthesis is the reference of the
-# edit and of equivalence.
-REV2 := build/rev2
-REV2_RESULTS := $(WORK)/results/ihp-sg13g2/jacksnipe/rev2
-REV2_REPORTS := $(WORK)/reports/ihp-sg13g2/jacksnipe/rev2
-REV2_SYNTH := $(REV2_RESULTS)/1_2_yosys.v
-REV2_FINAL := $(REV2_RESULTS)/6_final.odb
-
-.PHONY: rev2-source rev2-synth
-
-rev2-source:
-	rm -rf $(REV2)
-	mkdir -p $(REV2)
-	cp -r rtl tb model $(REV2)/
-	patch -s -p1 -d $(REV2) < eco/rev2.patch
-	sed -e 's|"rtl/|"$(REV2)/rtl/|' -e 's|"rtl"|"$(REV2)/rtl"|' -e 's|"tb/|"$(REV2)/tb/|' \
-	  -e 's|"model/|"$(REV2)/model/|' design.json > $(REV2)/design.json
-
-rev2-synth: rev2-source $(FLOW_SDC) $(SRAM_LIBS)
-	$(ORFS) FLOW_VARIANT=rev2 RTL_DIR=$(CURDIR)/$(REV2)/rtl synth
-	@grep -B1 -A1 "Chip area" $(REV2_REPORTS)/synth_stat.txt
-
-# The edit: cones of the registers that revision 2 changes or adds, copied from its synthesis into
-# release 1.0's layout (scripts/eco_edit.py). The committed eco/rev2_edit.tcl must equal the one
-# derived here.
-REV2_EDIT := $(REV2_RESULTS)/rev2_edit.tcl
-STD_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-
-.PHONY: rev2-edit rev2-eco rev2-final
-
-rev2-edit: $(FINAL) rev2-synth
-	DATABASE=$(FINAL) OUTPUT=$(REV2_RESULTS)/release_cells.txt openroad -no_splash -exit scripts/layout_cells.tcl
-	python3 scripts/eco_edit.py $(STD_LIBERTY) $(RESULTS)/1_2_yosys.v $(REV2_SYNTH) \
-	  $(REV2_RESULTS)/release_cells.txt $(REV2_EDIT)
-	cmp eco/rev2_edit.tcl $(REV2_EDIT)
-
-# the ECO stage on release 1.0's final layout, with the parasitics that round 2 of its repair
-# extracted from it, then the figures in a session of their own, the final report and the GDS
-rev2-eco:
-	mkdir -p $(REV2_RESULTS)
-	rm -f $(REV2_RESULTS)/6_1_fill.odb $(REV2_FINAL)
-	cp $(FINAL) $(REV2_RESULTS)/5_eco_source.odb
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(REV2_RESULTS)/5_eco_source.sdc
-	$(ORFS) FLOW_VARIANT=rev2 ECO_EDIT=$(CURDIR)/eco/rev2_edit.tcl ECO_PARASITICS=$(ECO_RESULTS)/6_check \
-	  run RUN_SCRIPT=$(CURDIR)/flow/rev2_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	test -f $(REV2_RESULTS)/6_1_fill.odb
-	cp $(REV2_RESULTS)/5_eco_source.sdc $(REV2_RESULTS)/6_1_fill.sdc
-	$(ORFS) FLOW_VARIANT=rev2 run RUN_SCRIPT=$(CURDIR)/flow/eco_check.tcl RUN_LOG_NAME_STEM=6_0_eco_check
-	$(ORFS) FLOW_VARIANT=rev2 do-6_report do-gds
-
-rev2-final: rev2-edit
-	$(MAKE) --no-print-directory rev2-eco
-
-# the region of revision 2's cells: cells grey, the ECO's own red, SRAMs green
-rev2-picture:
-	DATABASE=$(REV2_FINAL) BOXES=$(WORK)/rev2_region.txt ECO_CELLS="rev2* u_input.clipped* u_config.input_clipped_flag*" \
-	  openroad -no_splash -exit scripts/eco_region.tcl
-	python3 scripts/eco_picture.py $(WORK)/rev2_region.txt $(WORK)/rev2_region.png 1000
-
-# revision 2's rows of the sign-off record, which --record writes into runs/signoff.csv
-rev2-record:
-	awk -F, 'NR == 1 || $$1 == "jacksnipe_rev2"' runs/signoff.csv > runs/rev2_signoff.csv
-	test $$(wc -l < runs/rev2_signoff.csv) -gt 1

@@ -9,6 +9,7 @@
     "rtl/complex_multiplier.v",
     "rtl/config_registers.v",
     "rtl/excision.v",
+    "rtl/far_reset_sync.v",
     "rtl/fft_engine.v",
     "rtl/frame_sequencer.v",
     "rtl/frequency_excision.v",

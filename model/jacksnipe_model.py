@@ -10,6 +10,9 @@ import tables
 
 HOP = 128
 FRAME = 256
+STATUS = 0x04
+INPUT_CLIPPED = 0x08
+FULL_SCALE = (-2048, 2047)
 TWIDDLE_COS = tables.COS
 TWIDDLE_SIN = tables.SIN
 REPLICA = tables.REPLICA
@@ -422,6 +425,7 @@ class Jacksnipe:
         self.snapshot = {}
         self.control = 0
         self.tracker_enable = 0
+        self.input_clipped = False
 
     def shadow(self, address):
         return self.registers.get(address, 0)
@@ -436,7 +440,10 @@ class Jacksnipe:
         address &= 0xFF
         data &= 0xFF
 
-        if address == 0x02:
+        if address == STATUS:
+            if data & INPUT_CLIPPED:
+                self.input_clipped = False
+        elif address == 0x02:
             self.control = data & 0x07
             self.registers[address] = self.control
             self.notches[0].enable = bool(data & 1)
@@ -485,6 +492,8 @@ class Jacksnipe:
             return self.IDENT
         if address == 0x01:
             return self.tracker_count
+        if address == STATUS:
+            return INPUT_CLIPPED if self.input_clipped else 0
         if address == 0x08:
             self.snapshot["excised"] = self.excision.excised_bins
             return self.excision.excised_bins & 0xFF
@@ -514,6 +523,8 @@ class Jacksnipe:
         return 0
 
     def step(self, xi, xq):
+        if xi in FULL_SCALE or xq in FULL_SCALE:
+            self.input_clipped = True
         units = []
         for tracker in self.trackers:
             xi, xq = tracker.step(xi, xq)

@@ -188,5 +188,57 @@ class NotchTest(unittest.TestCase):
         self.assertLess(max(abs(value) for value in unit.unit_outputs[2]), 10)
 
 
+class InputClippedTest(unittest.TestCase):
+    def clipped(self, unit):
+        return bool(unit.read(model.STATUS) & model.INPUT_CLIPPED)
+
+    def test_full_scale_sets(self):
+        for sample in ((-2048, 5), (2047, -5), (17, -2048), (-17, 2047)):
+            unit = model.Jacksnipe(3)
+            unit.step(100, -100)
+            self.assertFalse(self.clipped(unit), sample)
+            unit.step(*sample)
+            self.assertTrue(self.clipped(unit), sample)
+            for _ in range(4):
+                unit.step(0, 0)
+            self.assertEqual(unit.read(model.STATUS), model.INPUT_CLIPPED, sample)
+
+    def test_one_step_inside_full_scale(self):
+        unit = model.Jacksnipe(3)
+        for sample in ((-2047, 0), (2046, 0), (0, -2047), (0, 2046), (-2047, 2046), (2046, -2047)):
+            unit.step(*sample)
+            self.assertFalse(self.clipped(unit), sample)
+
+    def test_write_one_clears(self):
+        unit = model.Jacksnipe(3)
+        unit.step(2047, 0)
+        unit.write(model.STATUS, 0x00)
+        self.assertTrue(self.clipped(unit))
+        unit.write(model.STATUS, 0x01)
+        self.assertTrue(self.clipped(unit))
+        unit.write(model.STATUS, 0xF7)
+        self.assertTrue(self.clipped(unit))
+        unit.write(model.STATUS, 0x08)
+        self.assertFalse(self.clipped(unit))
+        unit.step(0, 0)
+        self.assertFalse(self.clipped(unit))
+        unit.step(0, -2048)
+        self.assertTrue(self.clipped(unit))
+
+    def test_core_reset_clears(self):
+        unit = model.Jacksnipe(3)
+        unit.step(-2048, -2048)
+        self.assertTrue(self.clipped(unit))
+        self.assertFalse(self.clipped(model.Jacksnipe(3)))
+
+    def test_other_registers_unchanged(self):
+        unit = model.Jacksnipe(3)
+        unit.write(0x02, 0x03)
+        unit.step(2047, 2047)
+        unit.write(model.STATUS, 0xFF)
+        self.assertEqual(unit.read(0x02), 0x03)
+        self.assertFalse(self.clipped(unit))
+
+
 if __name__ == "__main__":
     unittest.main()

@@ -10,6 +10,7 @@ module config_registers #(
   output wire [7:0]             access_read_data,
 
   input  wire                   strobe_error,
+  input  wire                   input_clipped,
   input  wire                   output_valid,
   input  wire                   hold,
   input  wire                   bist_active,
@@ -114,14 +115,17 @@ module config_registers #(
   // status flags
   reg strobe_error_flag;
   reg output_active;
+  reg input_clipped_flag;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      strobe_error_flag <= 1'b0;
-      output_active     <= 1'b0;
+      strobe_error_flag  <= 1'b0;
+      output_active      <= 1'b0;
+      input_clipped_flag <= 1'b0;
     end else begin
-      strobe_error_flag <= strobe_error | (strobe_error_flag & ~(write & write_address == 8'h04 & data[0]));
-      output_active     <= ~hold & (output_active | output_valid);
+      strobe_error_flag  <= strobe_error | (strobe_error_flag & ~(write & write_address == 8'h04 & data[0]));
+      output_active      <= ~hold & (output_active | output_valid);
+      input_clipped_flag <= input_clipped | (input_clipped_flag & ~(write & write_address == 8'h04 & data[3]));
     end
   end
 
@@ -133,7 +137,7 @@ module config_registers #(
       8'h01:   unit_read = COUNT;
       8'h02:   unit_read = {5'd0, control};
       8'h03:   unit_read = {{8-TRACKERS{1'b0}}, enable};
-      8'h04:   unit_read = {5'd0, bist_active, output_active, strobe_error_flag};
+      8'h04:   unit_read = {4'd0, input_clipped_flag, bist_active, output_active, strobe_error_flag};
       8'h06:   unit_read = threshold_shadow;
       8'h07:   unit_read = threshold_pending[15:8];
       8'h08:   unit_read = excised_bins[7:0];

@@ -2,12 +2,14 @@ module input_stage (
   input  wire        clk,
   input  wire        rst_n,
   input  wire        in_valid,
+  input  wire        hold,
   input  wire [11:0] in_i,
   input  wire [11:0] in_q,
   output reg         out_valid,
   output reg  [11:0] out_i,
   output reg  [11:0] out_q,
-  output reg         strobe_error
+  output reg         strobe_error,
+  output reg         clipped
 );
 
   localparam SLOT = 3'd6;
@@ -23,6 +25,7 @@ module input_stage (
 
   wire early;
   wire missing;
+  wire full_scale;
 
   // pin registers
   always @(posedge clk or negedge rst_n) begin
@@ -77,6 +80,16 @@ module input_stage (
       out_i       <= delay_i;
       out_q       <= delay_q;
     end
+  end
+
+  // full-scale sample, counted only when the data path takes it
+  assign full_scale = out_i == 12'h800 | out_i == 12'h7ff | out_q == 12'h800 | out_q == 12'h7ff;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      clipped <= 1'b0;
+    else
+      clipped <= out_valid & ~hold & full_scale;
   end
 
 endmodule

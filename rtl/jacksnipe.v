@@ -63,6 +63,7 @@ module jacksnipe #(
   wire [11:0] input_i;
   wire [11:0] input_q;
   wire        strobe_error;
+  wire        input_clipped;
   wire        bist_hold;
   wire        hold;
 
@@ -70,12 +71,14 @@ module jacksnipe #(
     .clk          (clk),
     .rst_n        (core_reset_n),
     .in_valid     (in_valid),
+    .hold         (hold),
     .in_i         (in_i),
     .in_q         (in_q),
     .out_valid    (input_valid),
     .out_i        (input_i),
     .out_q        (input_q),
-    .strobe_error (strobe_error)
+    .strobe_error (strobe_error),
+    .clipped      (input_clipped)
   );
 
   assign hold = strobe_error | bist_hold;
@@ -719,6 +722,7 @@ module jacksnipe #(
     .access_data         (access_held),
     .access_read_data    (register_read_data),
     .strobe_error        (strobe_error),
+    .input_clipped       (input_clipped),
     .output_valid        (out_valid),
     .hold                (hold),
     .bist_active         (bist_hold),

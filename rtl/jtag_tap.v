@@ -13,7 +13,7 @@ module jtag_tap (
   input  wire [89:0] bist_first_address
 );
 
-  localparam IDCODE_VALUE = 32'h15a17001;
+  localparam IDCODE_VALUE = 32'h25a17001;
 
   localparam IDCODE        = 4'h1;
   localparam MBIST_CONTROL = 4'h8;
@@ -130,6 +130,11 @@ module jtag_tap (
                           bist_fail & {15{results_valid}},
                           results_valid & ~|bist_fail,
                           results_valid};
+
+  // the captured results change only at an edge of jtag_tck, or with the TAP's own reset
+  always @(status_word) begin
+    assert (jtag_tck || !rst_n);
+  end
 
   reg  [STATUS_BITS-1:0] data_shift;
   reg  [STATUS_BITS-1:0] shifted;

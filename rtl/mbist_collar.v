@@ -145,8 +145,6 @@ module mbist_collar #(
       compare_2     <= 1'b0;
       expected_2    <= 1'b0;
       address_2     <= 6'd0;
-      fail          <= 1'b0;
-      first_address <= 6'd0;
     end else begin
       compare_1  <= pin_memory_enable & ~pin_write;
       expected_1 <= pin_value;
@@ -154,13 +152,18 @@ module mbist_collar #(
       compare_2  <= compare_1;
       expected_2 <= expected_1;
       address_2  <= address_1;
-      if (pin_clear) begin
-        fail          <= 1'b0;
-        first_address <= 6'd0;
-      end else if (compare_2 && mismatch && !fail) begin
-        fail          <= 1'b1;
-        first_address <= address_2;
-      end
+    end
+  end
+
+  // A core reset leaves the results as they are, because the TAP may be capturing them at that
+  // moment. The TAP reads them only after a whole run, and a start clears them.
+  always @(posedge bist_clk) begin
+    if (pin_clear) begin
+      fail          <= 1'b0;
+      first_address <= 6'd0;
+    end else if (compare_2 && mismatch && !fail) begin
+      fail          <= 1'b1;
+      first_address <= address_2;
     end
   end
 

@@ -19,14 +19,15 @@ module toggle_crossing #(
   input  wire [RESPONSE_WIDTH-1:0] destination_response
 );
 
-  wire                     destination_alive_n;
-  wire                     source_alive_n;
+  wire                     destination_released;
+  wire                     source_released;
   wire                     source_pair_rst_n;
   wire                     destination_pair_rst_n;
   reg                      request_toggle;
   reg                      pending;
   reg [REQUEST_WIDTH-1:0]  held_request;
   wire                     acknowledge_seen;
+  reg                      acknowledge_delayed;
   wire                     idle;
   wire                     request_seen;
   reg                      request_delayed_1;
@@ -34,23 +35,25 @@ module toggle_crossing #(
   reg                      acknowledge;
   reg [RESPONSE_WIDTH-1:0] held_response;
 
-  // pair resets
-  reset_sync u_destination_reset (
-    .clk        (source_clk),
-    .rst_n      (destination_rst_n),
-    .scan_mode  (scan_mode),
-    .rst_sync_n (destination_alive_n)
+  // far resets, asserted at an edge of the near clock
+  far_reset_sync u_destination_reset (
+    .clk          (source_clk),
+    .rst_n        (source_rst_n),
+    .far_rst_n    (destination_rst_n),
+    .scan_mode    (scan_mode),
+    .far_released (destination_released)
   );
 
-  reset_sync u_source_reset (
-    .clk        (destination_clk),
-    .rst_n      (source_rst_n),
-    .scan_mode  (scan_mode),
-    .rst_sync_n (source_alive_n)
+  far_reset_sync u_source_reset (
+    .clk          (destination_clk),
+    .rst_n        (destination_rst_n),
+    .far_rst_n    (source_rst_n),
+    .scan_mode    (scan_mode),
+    .far_released (source_released)
   );
 
-  assign source_pair_rst_n      = source_rst_n & destination_alive_n;
-  assign destination_pair_rst_n = destination_rst_n & source_alive_n;
+  assign source_pair_rst_n      = source_rst_n & destination_released;
+  assign destination_pair_rst_n = destination_rst_n & source_released;
 
   // source side
   sync_2ff u_acknowledge_sync (
@@ -60,8 +63,17 @@ module toggle_crossing #(
     .q     (acknowledge_seen)
   );
 
-  assign idle            = request_toggle == acknowledge_seen;
-  assign source_ready    = destination_alive_n & idle;
+  // one cycle behind the far reset synchronizer, so that an acknowledge cleared by the
+  // destination's reset is never taken for an answer
+  always @(posedge source_clk or negedge source_pair_rst_n) begin
+    if (!source_pair_rst_n)
+      acknowledge_delayed <= 1'b0;
+    else
+      acknowledge_delayed <= acknowledge_seen;
+  end
+
+  assign idle            = request_toggle == acknowledge_delayed;
+  assign source_ready    = destination_released & idle;
   assign source_answered = pending & idle;
 
   always @(posedge source_clk or negedge source_pair_rst_n) begin
@@ -111,5 +123,14 @@ module toggle_crossing #(
 
   assign destination_data = held_request;
   assign source_response  = held_response;
+
+  // strobe and answer change only at an edge of the clock that takes them, or with its own reset
+  always @(destination_strobe) begin
+    assert (destination_clk || !destination_rst_n);
+  end
+
+  always @(source_ready or source_answered) begin
+    assert (source_clk || !source_rst_n);
+  end
 
 endmodule

@@ -97,7 +97,7 @@ reason = "read data and status of a ring access, held in the core until the sync
 scheme = "qualified"
 from = ["*.fail", "*.first_address"]
 to = ["u_tap.data_shift"]
-reason = "BIST results, static once the run is done; the TAP captures them only while the synchronized done flag is set"
+reason = "BIST results, static from the end of a run until the next start, which a core reset does not clear; the TAP captures them only while the synchronized done flag is set and no start is in flight"
 
 [[crossing]]
 scheme = "reset"
@@ -113,7 +113,7 @@ reason = "the TAP data registers that take part in a crossing are released throu
 [[crossing]]
 scheme = "reset"
 from = ["u_core_reset.u_sync.q", "u_ring_reset.u_sync.q", "u_tap_reset.u_sync.q"]
-reason = "a synchronized reset reaches another domain only through that domain's reset synchronizer, so each crossing is reset as a pair"
+reason = "a synchronized reset reaches another domain only through a far-reset synchronizer there, which catches the assertion and passes it on at an edge of that domain's clock, so each crossing is reset as a pair and no transfer is cut short"
 
 [[crossing]]
 scheme = "other"

@@ -4,7 +4,7 @@ module jacksnipe_bist_fault_tb;
 
   localparam real RESET_NS = 150.0;
   localparam int BIST_CYCLES_MAX = 6000;
-  localparam logic [31:0] IDCODE = 32'h15A17001;
+  localparam logic [31:0] IDCODE = 32'h25A17001;
 
   int errors = 0;
   string memory_name = "spec_bank_a2";

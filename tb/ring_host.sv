@@ -20,6 +20,9 @@ module ring_host (
   int gathered = 0;
   longint gather_start = 0;
 
+  // time of the clock edge after which the last packet sent began
+  realtime first_edge = 0.0;
+
   initial begin
     tx_valid = 1'b0;
     tx_data = 8'h00;
@@ -53,6 +56,8 @@ module ring_host (
   task automatic send(input int length, input logic [63:0] bytes, input int gap = 1);
     for (int i = 0; i < length; i++) begin
       @(posedge clock);
+      if (i == 0)
+        first_edge = $realtime;
       #1.0;
       tx_valid = 1'b1;
       tx_data = bytes[8*i +: 8];
