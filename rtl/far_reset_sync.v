@@ -3,11 +3,11 @@ module far_reset_sync (
   input  wire rst_n,
   input  wire far_rst_n,
   input  wire scan_mode,
+  output wire synced,
   output wire far_released
 );
 
-  reg  caught_n;
-  wire synced;
+  reg caught_n;
 
   // The first stage catches an assertion of any length. The synchronizer behind it passes the
   // assertion on at an edge of clk, so that it never cuts a transfer of this domain short.

@@ -131,9 +131,9 @@ module jtag_tap (
                           results_valid & ~|bist_fail,
                           results_valid};
 
-  // the captured results change only at an edge of jtag_tck, or with the TAP's own reset
+  // the captured results change only in the time step in which jtag_tck rises, or with the TAP's own reset
   always @(status_word) begin
-    assert (jtag_tck || !rst_n);
+    assert ((jtag_tck && !$sampled(jtag_tck)) || !rst_n);
   end
 
   reg  [STATUS_BITS-1:0] data_shift;

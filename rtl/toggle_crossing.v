@@ -19,8 +19,11 @@ module toggle_crossing #(
   input  wire [RESPONSE_WIDTH-1:0] destination_response
 );
 
+  wire                     destination_synced;
   wire                     destination_released;
   wire                     source_released;
+  wire                     source_clearing_n;
+  reg                      source_cleared;
   wire                     source_pair_rst_n;
   wire                     destination_pair_rst_n;
   reg                      request_toggle;
@@ -41,6 +44,7 @@ module toggle_crossing #(
     .rst_n        (source_rst_n),
     .far_rst_n    (destination_rst_n),
     .scan_mode    (scan_mode),
+    .synced       (destination_synced),
     .far_released (destination_released)
   );
 
@@ -49,11 +53,29 @@ module toggle_crossing #(
     .rst_n        (destination_rst_n),
     .far_rst_n    (source_rst_n),
     .scan_mode    (scan_mode),
+    .synced       (),
     .far_released (source_released)
   );
 
+  // The destination leaves its reset only once the source has cleared its side, so that a source
+  // clock that is slow or stopped never hands over a stale request toggle. The synchronizer has no
+  // reset, so it never shows a clear that the source did not make.
+  sync_2ff u_clearing_sync (
+    .clk   (destination_clk),
+    .rst_n (1'b1),
+    .d     (destination_synced),
+    .q     (source_clearing_n)
+  );
+
+  always @(posedge destination_clk or negedge destination_rst_n) begin
+    if (!destination_rst_n)
+      source_cleared <= 1'b0;
+    else if (!source_clearing_n)
+      source_cleared <= 1'b1;
+  end
+
   assign source_pair_rst_n      = source_rst_n & destination_released;
-  assign destination_pair_rst_n = destination_rst_n & source_released;
+  assign destination_pair_rst_n = destination_rst_n & source_released & (source_cleared | scan_mode);
 
   // source side
   sync_2ff u_acknowledge_sync (
@@ -124,13 +146,14 @@ module toggle_crossing #(
   assign destination_data = held_request;
   assign source_response  = held_response;
 
-  // strobe and answer change only at an edge of the clock that takes them, or with its own reset
+  // Strobe and answer change only in the time step in which the clock that takes them rises, or with
+  // that side's own reset. $sampled gives the clock's value from before the time step.
   always @(destination_strobe) begin
-    assert (destination_clk || !destination_rst_n);
+    assert ((destination_clk && !$sampled(destination_clk)) || !destination_rst_n);
   end
 
   always @(source_ready or source_answered) begin
-    assert (source_clk || !source_rst_n);
+    assert ((source_clk && !$sampled(source_clk)) || !source_rst_n);
   end
 
 endmodule
