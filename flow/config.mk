@@ -62,7 +62,7 @@ export PDN_TCL = $(JACKSNIPE_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(JACKSNIPE_FLOW)/pdn_vias.tcl
 export MAKE_TRACKS = $(JACKSNIPE_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(JACKSNIPE_FLOW)/layers.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(JACKSNIPE_FLOW)/route_capacity.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(JACKSNIPE_FLOW)/route_ties.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
