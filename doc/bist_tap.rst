@@ -35,7 +35,7 @@ Data registers
 
 Every data register is shifted least significant bit first, so bit 0 is the first bit out on ``jtag_tdo``. TDI enters the top bit (bit 31 of IDCODE, bit 106 of MBIST_STATUS, bit 0 of the 1-bit registers).
 
-MBIST_CONTROL has one bit. Capture-DR loads 0. At the falling edge of TCK in Update-DR, a 1 in the bit requests a run. If more than one bit is shifted, the last bit shifted in is the one that counts. The request is ignored while a run is going on, and dropped while the core is in reset. An Update-DR with 0 does nothing.
+MBIST_CONTROL has one bit. Capture-DR loads 0. At the falling edge of TCK in Update-DR, a 1 in the bit requests a run. If more than one bit is shifted, the last bit shifted in is the one that counts. The request is ignored while a run is going on, and dropped while the core is in reset as the TAP sees it (section Resets). An Update-DR with 0 does nothing.
 
 MBIST_STATUS holds the results of the last run.
 
@@ -48,7 +48,7 @@ Bits                Name     Contents
 17 + 6i to 22 + 6i  ADDRESS  first failing address of memory i, 0 if it did not fail
 =================== ======== ==============================================================
 
-Every field reads 0 while DONE is 0, which covers the time before the first run, a run in progress and the time after ``rst_n``. DONE clears when a new run starts. The first failing address is that of the first mismatching read in March order. Elements 3 and 4 run downwards, so it need not be the lowest failing address. A failure at address 0 is told apart from no failure by the FAIL bit.
+Every field reads 0 while DONE is 0, which covers the time before the first run, a run in progress and the time after the TAP sees ``rst_n`` (section Resets). DONE clears when a new run starts. The first failing address is that of the first mismatching read in March order. Elements 3 and 4 run downwards, so it need not be the lowest failing address. A failure at address 0 is told apart from no failure by the FAIL bit.
 
 ===== ================ ====== ========= ==============
 Index Instance         Group  FAIL bit  ADDRESS bits
@@ -174,7 +174,7 @@ In the ``mbist`` run of the testbench, BIST is started with samples flowing. ``o
 Resets
 ------
 
-As the specification requires (section Clocks and resets), each reset must be held low for at least 150 ns. The benches apply each one for exactly that time.
+Each reset must be held low for at least 150 ns, and ``jtag_tck`` may be stopped while ``rst_n`` is low. The benches run ``ring_clk`` at 20 MHz and ``jtag_tck`` at 25 MHz and apply each reset for exactly 150 ns.
 
 .. list-table::
    :header-rows: 1
@@ -183,11 +183,11 @@ As the specification requires (section Clocks and resets), each reset must be he
    * - Reset
      - Effect on a run
    * - ``rst_n``
-     - Clears the BIST controller and every collar at once. The run is abandoned, the data path restarts as after ``rst_n``, and MBIST_STATUS reads 0 from the assertion on until a new run ends. A start is dropped unless the TCK edge that leaves its Update-DR comes after the release has passed the core's reset synchronizer (two ``clk`` edges) and then the TAP's (two TCK edges). Loading MBIST_CONTROL after ``rst_n`` has risen covers this.
+     - Clears the BIST controller and the collars' test registers at once. The run is abandoned, and the data path restarts as after ``rst_n``. Each collar keeps its fail flag and first failing address, which the next start clears. A Capture-DR of MBIST_STATUS at the first or second rising TCK edge after ``rst_n`` falls takes the same word as before the reset, one at the third takes that word or 0, and from the fourth on MBIST_STATUS reads 0 until a new run ends. A start is dropped unless the TCK edge that leaves its Update-DR is the fourth rising TCK edge or a later one after the core's reset synchronizer releases (two ``clk`` edges after ``rst_n`` rises), or the fifth if the TAP's synchronizer resolves late. Loading MBIST_CONTROL after ``rst_n`` has risen covers this.
    * - ``ring_rst_n``
      - Clears the ring node only. The run goes on, and its results are unchanged.
    * - ``jtag_trst_n``
-     - Puts the TAP in Test-Logic-Reset with IDCODE selected and ``jtag_tdo`` at 0, and clears a start in flight. The run goes on, and its results can be read after release. It must be released with TMS high. The data registers leave reset at the second rising TCK edge after release, which the reset, idle and IDCODE steps of the procedure cover. A reset before the falling edge in Update-DR of a start cancels the start, and one more than 60 ns after that edge leaves the run going. Between the two either can happen. A cancelled start leaves the results of the previous run in MBIST_STATUS, so the start must be repeated after such a reset.
+     - Puts the TAP in Test-Logic-Reset with IDCODE selected and ``jtag_tdo`` at 0. A run in progress goes on, and its results can be read after release. It must be released with TMS high. The data registers leave reset at the second rising TCK edge after release, which the reset, idle and IDCODE steps of the procedure cover. A reset that falls before the second rising ``clk`` edge after the TCK edge that leaves Update-DR of a start cancels the start, and one that falls after the third leaves the run going. Between the two either can happen, and the data path is held only by a run. A cancelled start leaves the results of the previous run in MBIST_STATUS, so the start must be repeated after such a reset.
    * - TMS reset
      - Five TCK cycles with TMS high change only the TAP state and the instruction. The run and its results are unaffected.
 

@@ -125,8 +125,8 @@ The plan was reviewed against the statement of work before design work began, by
    * - R2-3
      - A ring reset just before the core executes a write clears the held address and data bit by bit while the core samples them, so a wrong register gets a wrong value.
      - serious
-     - The held command, address and data have no reset, and the core delays the synchronized request two cycles more than the synchronized ring reset, which blocks it.
-     - bench run ``reset_ring`` (reset swept across a write; the register holds either the old or the new value)
+     - Each side of a crossing takes the other domain's reset through a stage that the far reset clears at once and a two-stage synchronizer on its own clock, so the reset clears that side's toggle registers right after one of its clock edges and never cuts a strobe or an answer short. The source takes the acknowledge one cycle behind that synchronizer, so an acknowledge cleared by the far reset is never taken for an answer. The core's side leaves reset only after it has seen the ring or TAP side clear its own registers, so a slow or stopped ``ring_clk`` or ``jtag_tck`` never hands over a request toggle from before the reset. The held command, address and data have no reset, and the core delays the synchronized request two cycles more than the synchronized ring reset. The BIST collars keep their results through ``rst_n``, and the TAP captures them only while its synchronized done flag is set and the crossing has been ready for two cycles.
+     - bench runs ``reset_ring``, ``reset_tap``, ``reset_core`` and ``reset_all``, whose sweeps place each reset across the strobe cycle of a ring write and of a BIST start, the placement of a ring read's answer and a capture of MBIST_STATUS (the register holds the old or the new value and no other register changes, the run goes on or is cancelled, the read is executed with its value or not executed with data 0, the status is the previous results or 0); assertions in ``rtl/toggle_crossing.v`` and ``rtl/jtag_tap.v`` that each strobe, answer and captured status word changes only at an edge of the clock that takes it
    * - E-1
      - A clip flag taken from the transforms never sets for a strong jammer with excision off: the window and the division by four in every forward stage keep forward values off the clamps, and an inverse clamp needs zeroed bins.
      - serious

@@ -70,7 +70,7 @@ Reset           Minimum low   Domain and release
 ``jtag_trst_n`` 150 ns        TAP, released directly; ``jtag_tms`` must be high at release
 =============== ============= ===================================================================
 
-One minimum serves all three resets. It is three periods of ``ring_clk``, the slowest clock, which ``rst_n`` and ``ring_rst_n`` reach. ``jtag_trst_n`` reaches only ``jtag_tck`` and ``clk``, for which 120 ns would be enough. Reset ordering between the domains is free, because every crossing is reset as a pair.
+One minimum serves all three resets at any frequency of ``ring_clk`` and ``jtag_tck``, and ``ring_clk`` and ``jtag_tck`` may be stopped while ``rst_n`` is low. Reset ordering between the domains is free, because every crossing is reset as a pair (``doc/plan.rst``, section Domain crossings).
 
 Port budgets
 ------------

@@ -199,20 +199,24 @@ Clocks and resets
 Clock      Port       Frequency    Contents
 ========== ========== ============ ===============================================
 clk        clk        144 MHz      data path, memories, BIST, configuration registers
-ring_clk   ring_clk   20 MHz       register ring node
-jtag_tck   jtag_tck   25 MHz       test access port and its data registers
+ring_clk   ring_clk   up to 20 MHz register ring node
+jtag_tck   jtag_tck   up to 25 MHz test access port and its data registers
 ========== ========== ============ ===============================================
 
-The clocks are mutually asynchronous in the functional and MBIST modes. Each domain has an active-low reset (``rst_n``, ``ring_rst_n``, ``jtag_trst_n``), asserted asynchronously. ``rst_n`` and ``ring_rst_n`` are released through a two-stage reset synchronizer in their own domain. The TAP controller and its instruction register are reset directly by ``jtag_trst_n`` with no release synchronizer, so the controller responds to the first ``jtag_tck`` edge after release, as IEEE 1149.1 requires. ``jtag_tms`` must be high at that edge. The TAP's data registers that take part in a crossing use a synchronized copy. In scan mode every synchronizer is bypassed from its reset port.
+The clocks are mutually asynchronous in the functional and MBIST modes, and ``ring_clk`` and ``jtag_tck`` may run at any frequency up to the one in the table. Each domain has an active-low reset (``rst_n``, ``ring_rst_n``, ``jtag_trst_n``), asserted asynchronously. ``rst_n`` and ``ring_rst_n`` are released through a two-stage reset synchronizer in their own domain. The TAP controller and its instruction register are reset directly by ``jtag_trst_n`` with no release synchronizer, so the controller responds to the first ``jtag_tck`` edge after release, as IEEE 1149.1 requires. ``jtag_tms`` must be high at that edge. The TAP's data registers that take part in a crossing use a synchronized copy. In scan mode every synchronizer is bypassed from its reset port.
 
-Every reset must be asserted for at least 150 ns, three periods of the slowest clock that it reaches.
+Each reset must be asserted for at least 150 ns. The crossings need no longer reset at any frequency of ``ring_clk`` and ``jtag_tck``, nor with either of them stopped, because the ring and TAP sides catch a core reset of any length and the core's side waits for them (section Domain crossings).
 
 Domain crossings
 ~~~~~~~~~~~~~~~~
 
-A ring access crosses to the core as a toggle request with its command, address and data held, and returns as a toggle acknowledge with its read data and status held. A BIST start crosses from the TAP to the core, and the BIST results return, in the same way. Each crossing is reset as a pair: the toggle, seen and held registers on both sides clear while either domain's reset is asserted, and each reset reaches the other domain through a synchronizer. A request made while the far side is in reset completes at once and is marked as not executed.
+A ring access crosses to the core as a toggle request with its command, address and data held, and returns as a toggle acknowledge with its read data held. A BIST start crosses from the TAP to the core in the same way. The BIST results stay in the core, and the TAP reads them behind a two-stage synchronizer on the done flag.
 
-The held command, address and data registers have no reset, so they never change while the request toggle can be sampled. The receiving side delays the synchronized request toggle two cycles more than the synchronized far-side reset, so a reset asserted near a request blocks it before it can execute, and a write is either done whole or not at all.
+Each crossing is reset as a pair. Each side takes the other domain's reset through a stage that the far reset clears at once, followed by a two-stage synchronizer on its own clock. It sees an assertion at the second rising edge of its own clock after it, or the third if the synchronizer resolves late, and its toggle registers clear right after that edge, never between two edges. It sees the release at the third rising edge after the far domain's synchronized reset rises, or the fourth if late. A request made while the far side is in reset, as the near side sees it, completes at once and is marked as not executed. The core's side of each crossing leaves reset only after it has seen, through another two-stage synchronizer, that the ring or TAP side has cleared its own registers since the core's reset was asserted. With ``ring_clk`` or ``jtag_tck`` slow, or stopped during ``rst_n``, the core's side stays in reset until that clock has run for two edges, so the core never takes a request toggle from before its reset for a new request.
+
+The held command, address, data and read data have no reset, and the far side reads them only after the toggle that follows them has passed its synchronizer. The receiving side delays the synchronized request toggle two cycles more than the synchronized far-side reset, so a request toggle cleared by a reset of the source never reaches the strobe. The source side takes the synchronized acknowledge one cycle after its far-side reset synchronizer, so an acknowledge cleared by a reset of the receiving side is never taken for an answer. A reset of one domain therefore never changes a strobe or an answer that another domain takes between two edges of that domain's clock. A ring write is executed whole or not at all, and no other register changes. A BIST start is taken or cancelled, and the data path is held only by a run. A ring read is reported as executed with its read value, or as not executed with read data 0.
+
+Each BIST collar keeps its fail flag and first failing address through ``rst_n``, and a BIST start clears them. The TAP captures them in MBIST_STATUS only while its synchronized done flag is set and the crossing has been ready for two TCK cycles, so a capture takes the results of a completed run whole or 0.
 
 Effect of each reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -220,9 +224,9 @@ Effect of each reset alone
 =============== ========================================================================
 Reset           Effect
 =============== ========================================================================
-``rst_n``       Clears the data path, the configuration registers and the BIST controller. ``out_valid`` stays low until one latency after the first sample accepted after release. A ring access in progress completes as not executed. A BIST run in progress is abandoned and reports not done.
-``ring_rst_n``  Clears the ring node. ``ring_out_valid`` is low during reset. After release the node discards bytes until ``ring_in_valid`` has been low for a cycle. The core and its registers keep running.
-``jtag_trst_n`` Puts the TAP in Test-Logic-Reset with IDCODE selected. A running BIST continues and its results stay readable after the TAP leaves reset.
+``rst_n``       Clears the data path, the configuration registers and the BIST controller. ``out_valid`` stays low until one latency after the first sample accepted after release. A ring access in progress is reported as the interface specification gives (section Register ring). A BIST run in progress is abandoned and reports not done.
+``ring_rst_n``  Clears the ring node. ``ring_out_valid`` is low during reset. After release the node discards bytes until ``ring_in_valid`` has been low for a cycle. An access in flight is executed whole or not at all, and the core and its registers keep running.
+``jtag_trst_n`` Puts the TAP in Test-Logic-Reset with IDCODE selected. A start in flight is taken or cancelled. A running BIST continues and its results stay readable after the TAP leaves reset.
 =============== ========================================================================
 
 No port accepts a transfer while the logic behind it is in reset.
@@ -301,21 +305,11 @@ Each round makes these changes:
 Revision 2
 ----------
 
-Revision 2 adds ``STATUS.INPUT_CLIPPED`` (``doc/interface.rst``) and raises the IDCODE version from 1 to 2 (0x25A17001). It is made as an ECO on release 1.0's routed layout. The sources of release 1.0 stay as they are, so that ``make`` still rebuilds its layout, and ``eco/rev2.patch`` applied to a copy of ``rtl/``, ``tb/`` and ``model/`` gives revision 2's sources (``make rev2-source``, into ``build/rev2``).
+Revision 2 adds ``STATUS.INPUT_CLIPPED`` (``doc/interface.rst``) and raises the IDCODE version from 1 to 2 (0x25A17001). The sources hold revision 2, and its layout is built from them by the flow above.
 
 The flag is taken at the input. A flag from the transforms would not see a strong jammer: the Hann window bounds the input modulus, every forward stage divides its four-point sum by four with unit-modulus twiddles, so no forward value reaches a clamp, and an inverse clamp needs bins that excision has zeroed. The input stage registers one flag from the four full-scale compares of each sample that the data path accepts (``out_valid`` of the input stage and no hold), and the configuration registers keep it until it is cleared. Both sit in the west zone, so every new net is short.
 
-The edit is derived from the two revisions' synthesis (``make rev2-edit``). ``scripts/eco_edit.py`` simulates both netlists under the same 65,536 random values of every register, port and SRAM output, and takes two nets with equal values in every pattern as the same function. A register of revision 2 whose inputs differ from release 1.0's, or that is new, is changed. Its fan-in cone is copied from revision 2's netlist down to nets that release 1.0's layout already drives, which the edit finds by the instance and pin that drive them. The random comparison only chooses what to copy: sign-off's equivalence check proves the final netlist against revision 2's synthesis. The edit changes three registers (ring read data bit 3, IDCODE bits 28 and 29), adds two (``u_input.clipped``, ``u_config.input_clipped_flag``) and copies 68 logic cells.
-
-``flow/rev2_eco.tcl`` applies it to release 1.0's final layout (flow variant ``rev2``):
-
-- the old cones of the changed registers that no longer drive anything are removed;
-- every new cell starts at the mean position of the pins that it joins and is legalized into free sites with every other cell locked;
-- a new flip-flop is a scan flip-flop. Its clock comes from the nearest leaf of its clock's tree that drives only flip-flops and has fewer than eight loads, and its reset and scan enable from the nearest net of their buffer trees with room. It goes into the chain of the nearest flip-flop whose chain neighbour has the same clock and edge, ahead of that flip-flop, so no lockup latch is needed and the chains stay within one flip-flop of each other;
-- the changed nets are timed on placement estimates and every other net on release 1.0's sign-off parasitics (``flow/eco_parasitics.tcl``, extracted by round 2's check), and the repair of round 2 runs: ``repair_design`` with the same margins, then setup and hold repair with 0.05 ns of margin, under release 1.0's own worst slack on these parasitics (+0.100 ns setup, +0.083 ns hold), so that only the changed paths are touched. Cells of the repair are named ``rev2_repair_*``;
-- only the nets that changed are routed again, with antenna repair and the same handling of the router's remaining violations as round 2, then fill.
-
-``flow/eco_check.tcl`` reads the result in a session of its own, and the stock final report and GDS steps follow. ``signoff/jacksnipe_rev2.toml`` holds the result to release 1.0's layout (``[frozen]``) and to the ECO's budgets.
+Release 1.1 made revision 2 as an ECO on release 1.0's routed layout. Its patch and derived edit (``eco/``), its stage (``flow/rev2_eco.tcl``), the edit's generator (``scripts/eco_edit.py``) and its sign-off configuration (``signoff/jacksnipe_rev2.toml``) are not part of the build. They run with ``make signoff`` at commit ``20b7794``.
 
 Size
 ----

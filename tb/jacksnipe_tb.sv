@@ -445,6 +445,17 @@ module jacksnipe_tb;
     return (fraction < 0.5 ? fraction : 1.0 - fraction) * clk_edge_step;
   endfunction
 
+  // time of the first rising clk edge after t
+  function automatic realtime clk_edge_following(input realtime t);
+    return clk_edge_time + ($floor((t - clk_edge_time) / clk_edge_step) + 1.0) * clk_edge_step;
+  endfunction
+
+  // A sweep places a reset in the middle of each eighth of a clock cycle, counted from an edge of
+  // that clock, so that it never meets the edge itself.
+  function automatic realtime sweep_point(input realtime origin, input real period, input int index);
+    return origin + (real'(index) + 0.5) * period / 8.0;
+  endfunction
+
   // outputs that may still come when the data path restarts are given a deadline
   function automatic void flush(input int grace);
     foreach (pending[i]) begin
@@ -1026,6 +1037,26 @@ module jacksnipe_tb;
       else if (batch[i].result !== reset_value(batch[i].address))
         fail($sformatf("register %02x reads %02x %s, reset value %02x", batch[i].address, batch[i].result, what,
                        reset_value(batch[i].address)));
+    end
+  endtask
+
+  // every register that holds a value, read back to back and taken as the image or compared with it
+  logic [7:0] register_image [0:255];
+
+  task automatic check_register_image(input bit take, input string what);
+    batch.delete();
+    for (int address = 0; address < 256; address++)
+      if (writable_mask(8'(address)) != 8'h00)
+        batch_add(0, 1'b0, 8'(address), 8'h00);
+    batch_run();
+    foreach (batch[i]) begin
+      if (!batch[i].executed)
+        fail($sformatf("read of %02x not executed %s", batch[i].address, what));
+      else if (take)
+        register_image[batch[i].address] = batch[i].result;
+      else if (batch[i].result !== register_image[batch[i].address])
+        fail($sformatf("register %02x reads %02x %s, %02x before", batch[i].address, batch[i].result, what,
+                       register_image[batch[i].address]));
     end
   endtask
 
@@ -1958,6 +1989,73 @@ module jacksnipe_tb;
     finish_run();
   endtask
 
+  // rst_n at every eighth of a ring_clk cycle from one cycle before the launch of a read until the
+  // edge that places its STATUS byte. The reply carries the read data with bit 0 of STATUS set, or
+  // 0 with it clear. Counting the launch edge as edge 0, a reset before edge 1 refuses the read and
+  // one after edge 2 lets it execute.
+  task automatic sweep_core_reset_read();
+    int offsets;
+    int executed_count;
+    int last_refused;
+    int first_executed;
+    offsets = 0;
+    executed_count = 0;
+    last_refused = -100;
+    first_executed = 100;
+    for (int index = -8; index < 5 * 8; index++) begin
+      logic [7:0] written;
+      realtime launch;
+      realtime when;
+      int length;
+      logic [63:0] bytes;
+      logic got;
+      logic executed;
+      written = 8'hFF ^ (8'h01 << (index & 7));
+      fork
+        begin
+          host.request(8'h00, 1'b1, THRESHOLD_0, written);
+          host.request(8'h00, 1'b0, THRESHOLD_0, 8'h00);
+        end
+        begin
+          @(posedge ring_clk);
+          launch = $realtime + 13.0 * RING_PERIOD_NS;
+          when = sweep_point(launch, RING_PERIOD_NS, index);
+          #(when - $realtime);
+          pulse_resets(1'b1, 1'b0, 1'b0);
+        end
+      join
+      check(host.first_edge + 7.0 * RING_PERIOD_NS == launch, "bench: the read did not start at the planned ring_clk edge");
+      host.next_reply(length, bytes, got, 80);
+      check(got && length == 5 && bytes[32] && bytes[31:24] == written,
+            $sformatf("reply %016x to the write ahead of a read that met rst_n %0.3f ns after its launch", bytes, when - launch));
+      host.next_reply(length, bytes, got, 80);
+      if (!got || length != 5 || bytes[23:16] != THRESHOLD_0 || bytes[8] != 1'b0) begin
+        fail($sformatf("reply %016x (%0d bytes) to a read that met rst_n %0.3f ns after its launch", bytes, length, when - launch));
+        continue;
+      end
+      offsets++;
+      executed = bytes[32];
+      if (executed) begin
+        executed_count++;
+        if (index < first_executed)
+          first_executed = index;
+        check(bytes[31:24] == written,
+              $sformatf("read executed with %02x for %02x, rst_n %0.3f ns after its launch", bytes[31:24], written, when - launch));
+      end else begin
+        last_refused = index;
+        check(bytes[31:24] == 8'h00,
+              $sformatf("read not executed returned %02x, rst_n %0.3f ns after its launch", bytes[31:24], when - launch));
+      end
+      if (when < launch + RING_PERIOD_NS)
+        check(!executed, $sformatf("read executed though rst_n fell %0.3f ns after its launch, before ring_clk edge 1", when - launch));
+      if (when > launch + 2.0 * RING_PERIOD_NS)
+        check(executed, $sformatf("read not executed though rst_n fell %0.3f ns after its launch, after ring_clk edge 2", when - launch));
+    end
+    $display("sweep rst_n across a ring read: %0d offsets %0.3f ns apart, %0d executed, last refused at eighth %0d and first executed at eighth %0d after the launch edge",
+             offsets, RING_PERIOD_NS / 8.0, executed_count, last_refused, first_executed);
+    check(offsets == 48, "bench: the rst_n sweep across a ring read did not run every offset");
+  endtask
+
   // rst_n alone, across a ring write and across a BIST start, after odd and even transfer counts
   task automatic run_reset_core();
     logic [7:0] value;
@@ -2078,12 +2176,75 @@ module jacksnipe_tb;
     check(status === '0, $sformatf("MBIST_STATUS reads %027x after rst_n in a running BIST", status));
     read_status(value);
     check(value[2] == 1'b0, $sformatf("STATUS reads %02x after rst_n in a running BIST", value));
+    sweep_core_reset_read();
     stream_start(PASSTHROUGH);
 
     // the first outputs after rst_n, against the model from a fresh start
     check_reset_table(1'b0, "after rst_n");
     wait_outputs(300, " after rst_n");
     finish_run();
+  endtask
+
+  // ring_rst_n at every eighth of a clk cycle from two cycles before the launch of a write until two
+  // cycles after the sixth clk edge, where it takes effect. The target then holds the new value or
+  // its old one, and a reset before the launch or after the sixth edge decides the outcome. Every
+  // other register is compared once the sweep is over, since only the sweep writes.
+  task automatic sweep_ring_reset_write();
+    logic [7:0] previous;
+    int offsets;
+    int taken;
+    int last_refused;
+    int first_taken;
+    offsets = 0;
+    taken = 0;
+    last_refused = -100;
+    first_taken = 100;
+    check_register_image(1'b1, "");
+    previous = register_image[THRESHOLD_0];
+    for (int index = -2 * 8; index < 8 * 8; index++) begin
+      logic [7:0] written;
+      logic [7:0] value;
+      realtime launch;
+      realtime edge_zero;
+      realtime when;
+      written = ~previous;
+      fork
+        host.request(8'h00, 1'b1, THRESHOLD_0, written);
+        begin
+          @(posedge ring_clk);
+          launch = $realtime + 7.0 * RING_PERIOD_NS;
+          edge_zero = clk_edge_following(launch) - clk_edge_step;
+          when = sweep_point(edge_zero, clk_edge_step, index);
+          #(when - $realtime);
+          pulse_resets(1'b0, 1'b1, 1'b0);
+        end
+      join
+      check(host.first_edge + 7.0 * RING_PERIOD_NS == launch, "bench: the write did not start at the planned ring_clk edge");
+      host.idle(4);
+      host.forget();
+      dut_read(THRESHOLD_0, value);
+      offsets++;
+      if (value == written) begin
+        taken++;
+        if (index < first_taken)
+          first_taken = index;
+      end else begin
+        last_refused = index;
+        check(value == previous, $sformatf("THRESHOLD_0 reads %02x after ring_rst_n %0.3f ns after the launch of a write of %02x over %02x",
+                                         value, when - launch, written, previous));
+      end
+      if (when < launch)
+        check(value == previous, $sformatf("a write took effect though ring_rst_n came %0.3f ns before its launch", launch - when));
+      if (when > edge_zero + 6.0 * clk_edge_step)
+        check(value == written, $sformatf("a write was lost though ring_rst_n came %0.3f ns after its sixth clk edge",
+                                          when - edge_zero - 6.0 * clk_edge_step));
+      previous = value;
+    end
+    register_image[THRESHOLD_0] = previous;
+    check_register_image(1'b0, "after the ring_rst_n sweep across writes to 06");
+    $display("sweep ring_rst_n across a ring write: %0d offsets %0.3f ns apart, %0d taken, last refused at eighth %0d and first taken at eighth %0d after the last clk edge before the launch",
+             offsets, clk_edge_step / 8.0, taken, last_refused, first_taken);
+    check(offsets == 80, "bench: the ring_rst_n sweep across a ring write did not run every offset");
   endtask
 
   // ring_rst_n alone, with the core running on and keeping its registers while the ring recovers
@@ -2147,6 +2308,7 @@ module jacksnipe_tb;
 
     for (int first_after = 1; first_after <= 3; first_after++)
       ring_reset_mid_packet(first_after);
+    sweep_ring_reset_write();
     wait_outputs(400, " across ring resets");
     finish_run();
   endtask
@@ -2250,7 +2412,218 @@ module jacksnipe_tb;
     finish_run();
   endtask
 
-  // all three resets together, from a random start and in mid-transfer
+  // Outputs due while a start may or may not hold the data path are neither required nor taken as
+  // the first of a restart. Once the outcome is known they are dropped or required again.
+  localparam longint UNDECIDED = FOREVER - 1;
+
+  function automatic void outputs_undecided();
+    foreach (pending[i])
+      if (pending[i].must) begin
+        pending[i].must = 1'b0;
+        pending[i].deadline = UNDECIDED;
+      end
+  endfunction
+
+  function automatic void outputs_required();
+    foreach (pending[i])
+      if (pending[i].deadline == UNDECIDED) begin
+        pending[i].must = 1'b1;
+        pending[i].deadline = FOREVER;
+      end
+  endfunction
+
+  // A start scanned from Run-Test/Idle with MBIST_CONTROL loaded. The core takes it at the fifth clk
+  // edge after the TCK edge that leaves Update-DR, which is 80 ns after the last shift.
+  task automatic bist_begin(output longint start_cycle);
+    logic [127:0] out;
+    fork
+      tap.scan_dr(1, 128'h1, out);
+      begin
+        @(tap.shift_done);
+        outputs_undecided();
+        start_cycle = clk_edge_after($realtime + 2.0 * TCK_PERIOD_NS, 5);
+      end
+    join
+  endtask
+
+  // the data path is held from the start, and the output restarts from a fresh state on zeros
+  task automatic bist_hold(input longint start_cycle);
+    while (cycle <= start_cycle)
+      @(negedge clk);
+    check(last_output <= start_cycle, $sformatf("out_valid %0d cycles after the BIST start", last_output - start_cycle));
+    feed_set = ZEROS;
+    feed_must = 1'b0;
+    promoted_outputs = 0;
+    flush(0);
+    quiet_until = start_cycle + BIST_CYCLES_MIN + latency;
+  endtask
+
+  // the end of a run, with BIST_ACTIVE clear and MBIST_STATUS reading DONE and PASS
+  task automatic bist_end(input longint start_cycle, input string what);
+    logic [7:0] value;
+    logic [127:0] out;
+    while (cycle < start_cycle + 1941 + 20)
+      @(negedge clk);
+    fork
+      read_status(value);
+      begin
+        tap_instruction(IR_MBIST_STATUS);
+        tap.scan_dr(2, '0, out);
+      end
+    join
+    check(value[2] === 1'b0, $sformatf("STATUS reads %02x 1,961 cycles after the BIST start %s", value, what));
+    check(out[1:0] === 2'b11, $sformatf("MBIST_STATUS DONE and PASS read %b after the run %s", out[1:0], what));
+  endtask
+
+  // rst_n at an eighth of a TCK cycle counted from three cycles before the capturing edge of
+  // MBIST_STATUS. A capture at the first or second TCK edge after the reset takes the whole result,
+  // and one at the third takes it or 0. With every memory passing, the address fields read 0 as the
+  // FAIL bits do, so the scan stops after the FAIL bits.
+  int capture_offsets = 0;
+  int captures_whole = 0;
+  int last_capture_zero = -100;
+  int first_capture_whole = 100;
+
+  task automatic capture_across_core_reset(input int index);
+    logic [127:0] out;
+    realtime when;
+    @(posedge jtag_tck);
+    when = sweep_point($realtime, TCK_PERIOD_NS, index);
+    fork
+      tap.scan_dr(17, '0, out);
+      begin
+        #(when - $realtime);
+        pulse_resets(1'b1, 1'b0, 1'b0);
+      end
+    join
+    capture_offsets++;
+    if (out[16:0] === 17'h3) begin
+      captures_whole++;
+      if (index < first_capture_whole)
+        first_capture_whole = index;
+    end else begin
+      last_capture_zero = index;
+      check(out[16:0] === '0, $sformatf("MBIST_STATUS captured %05x in bits 16 to 0 with rst_n %0.3f ns before the capturing edge",
+                                        out[16:0], 3.0 * TCK_PERIOD_NS - (real'(index) + 0.5) * TCK_PERIOD_NS / 8.0));
+      check(index < 8, $sformatf("MBIST_STATUS captured 0 with rst_n %0.3f ns before the capturing edge, under two TCK cycles",
+                                 3.0 * TCK_PERIOD_NS - (real'(index) + 0.5) * TCK_PERIOD_NS / 8.0));
+    end
+    wait_cycles(4);
+    stream_start(ZEROS);
+  endtask
+
+  // jtag_trst_n at every eighth of a clk cycle from three cycles before the TCK edge that leaves
+  // Update-DR of a start until the sixth clk edge after it, latest first. Every run but one then
+  // gives the known result for one offset of rst_n across Capture-DR of MBIST_STATUS. The last run
+  // lets the output restart and leaves its result for the cancelled starts that follow.
+  task automatic sweep_tap_reset_start();
+    logic [127:0] out;
+    logic [1:0] results;
+    longint start_cycle;
+    bit flowing;
+    bit control_loaded;
+    int offsets;
+    int runs;
+    int last_cancelled;
+    int first_run;
+    results = 2'b00;
+    flowing = 1'b1;
+    control_loaded = 1'b0;
+    offsets = 0;
+    runs = 0;
+    last_cancelled = -100;
+    first_run = 100;
+    for (int index = 6 * 8 - 1; index >= -3 * 8; index--) begin
+      logic [7:0] value;
+      realtime update;
+      realtime edge_zero;
+      realtime when;
+      bit started;
+      if (!control_loaded)
+        tap_instruction(IR_MBIST_CONTROL);
+      fork
+        tap.scan_dr(1, 128'h1, out);
+        begin
+          @(tap.shift_done);
+          outputs_undecided();
+          update = $realtime + 1.5 * TCK_PERIOD_NS;
+          start_cycle = clk_edge_after(update + 0.5 * TCK_PERIOD_NS, 5);
+          edge_zero = clk_edge_following(update + 0.5 * TCK_PERIOD_NS) - clk_edge_step;
+          when = sweep_point(edge_zero, clk_edge_step, index);
+          #(when - $realtime);
+          pulse_resets(1'b0, 1'b0, 1'b1);
+        end
+      join
+
+      // the outcome, with MBIST_CONTROL loaded again for a next start
+      fork
+        read_status(value);
+        begin
+          logic [127:0] poll;
+          @(posedge jtag_tck);
+          tap.steps(1'b0, 1);
+          tap_instruction(IR_MBIST_STATUS);
+          tap.scan_dr(2, '0, poll);
+          out = poll;
+          tap_instruction(IR_MBIST_CONTROL);
+        end
+      join
+      control_loaded = 1'b1;
+      offsets++;
+      started = value[2];
+      if (when < edge_zero + 2.0 * clk_edge_step)
+        check(!started, $sformatf("BIST started though jtag_trst_n fell before clk edge 2 (%0.3f ns after the update)", when - update));
+      if (when > edge_zero + 3.0 * clk_edge_step)
+        check(started, $sformatf("BIST did not start though jtag_trst_n fell after clk edge 3 (%0.3f ns after the update)", when - update));
+      if (!started) begin
+        last_cancelled = index > last_cancelled ? index : last_cancelled;
+        outputs_required();
+        check(!flowing || (value[1] === 1'b1 && cycle - last_output <= SLOT),
+              $sformatf("the output stopped after a start cancelled by jtag_trst_n %0.3f ns after the update (STATUS %02x, last out_valid %0d cycles ago)",
+                        when - update, value, cycle - last_output));
+        check(out[1:0] === results,
+              $sformatf("MBIST_STATUS reads %b after a start cancelled by jtag_trst_n, %b before", out[1:0], results));
+        continue;
+      end
+      runs++;
+      first_run = index;
+      control_loaded = 1'b0;
+      check(out[0] === 1'b0, "MBIST_STATUS DONE set while a run goes on");
+      bist_hold(start_cycle);
+      bist_end(start_cycle, $sformatf("that met jtag_trst_n %0.3f ns after the update", when - update));
+      if (capture_offsets < 23) begin
+        capture_across_core_reset(capture_offsets);
+        results = 2'b00;
+        flowing = 1'b0;
+      end else begin
+        int checked;
+        results = 2'b11;
+        while (promoted_outputs == 0 && cycle < start_cycle + BIST_CYCLES_MAX + latency)
+          @(negedge clk);
+        check(promoted_outputs != 0, $sformatf("no output after a BIST run that met jtag_trst_n %0.3f ns after the update", when - update));
+        checked = stream_checked + 32;
+        wait_outputs(checked, " after a BIST run that met jtag_trst_n");
+        flowing = 1'b1;
+      end
+    end
+    $display("sweep jtag_trst_n across a BIST start: %0d offsets %0.3f ns apart, %0d runs, last cancelled at eighth %0d and first run at eighth %0d after the last clk edge before the TCK edge that leaves Update-DR",
+             offsets, clk_edge_step / 8.0, runs, last_cancelled, first_run);
+    check(offsets == 72, "bench: the jtag_trst_n sweep across a BIST start did not run every offset");
+
+    // runs for the capture offsets that the sweep left
+    while (capture_offsets < 24) begin
+      tap_instruction(IR_MBIST_CONTROL);
+      bist_begin(start_cycle);
+      bist_hold(start_cycle);
+      bist_end(start_cycle, "for the rst_n sweep across Capture-DR");
+      capture_across_core_reset(capture_offsets);
+    end
+    $display("sweep rst_n across Capture-DR of MBIST_STATUS: %0d offsets %0.3f ns apart, %0d whole, last 0 at eighth %0d and first whole at eighth %0d before the capturing edge",
+             capture_offsets, TCK_PERIOD_NS / 8.0, captures_whole, 24 - last_capture_zero, 24 - first_capture_whole);
+  endtask
+
+  // all three resets together, from a random start and in mid-transfer, then jtag_trst_n across BIST
+  // starts and rst_n across captures of their results
   task automatic run_reset_all();
     logic [106:0] status;
     logic [7:0] value;
@@ -2307,6 +2680,7 @@ module jacksnipe_tb;
     check(status === '0, $sformatf("MBIST_STATUS reads %027x after all resets", status));
     stream_start(PASSTHROUGH);
     wait_outputs(200, " after all resets");
+    sweep_tap_reset_start();
     finish_run();
   endtask
 
