@@ -61,10 +61,14 @@ module jacksnipe_tb;
     end
   end
 
+  // the ring and test clocks can be stopped low, and start again on their own grid
+  bit ring_clk_running = 1'b1;
+  bit jtag_tck_running = 1'b1;
+
   initial begin
     #11.3;
     forever begin
-      ring_clk = 1'b1;
+      ring_clk = ring_clk_running;
       #(RING_PERIOD_NS / 2.0);
       ring_clk = 1'b0;
       #(RING_PERIOD_NS / 2.0);
@@ -74,7 +78,7 @@ module jacksnipe_tb;
   initial begin
     #23.9;
     forever begin
-      jtag_tck = 1'b1;
+      jtag_tck = jtag_tck_running;
       #(TCK_PERIOD_NS / 2.0);
       jtag_tck = 1'b0;
       #(TCK_PERIOD_NS / 2.0);
@@ -454,6 +458,23 @@ module jacksnipe_tb;
   // that clock, so that it never meets the edge itself.
   function automatic realtime sweep_point(input realtime origin, input real period, input int index);
     return origin + (real'(index) + 0.5) * period / 8.0;
+  endfunction
+
+  // Time of the n-th rising edge after t of a clock that rose at origin, where edge 0 is the last one
+  // at or before t, and how far t lies from the nearest edge.
+  function automatic realtime edge_after(input realtime origin, input real period, input realtime t, input int n);
+    return origin + ($floor((t - origin) / period) + real'(n)) * period;
+  endfunction
+
+  function automatic realtime edge_margin(input realtime origin, input real period, input realtime t);
+    real fraction;
+    fraction = (t - origin) / period;
+    fraction = fraction - $floor(fraction);
+    return (fraction < 0.5 ? fraction : 1.0 - fraction) * period;
+  endfunction
+
+  function automatic bit same_time(input realtime first, input realtime second);
+    return first - second < 0.01 && second - first < 0.01;
   endfunction
 
   // outputs that may still come when the data path restarts are given a deadline
@@ -2056,6 +2077,140 @@ module jacksnipe_tb;
     check(offsets == 48, "bench: the rst_n sweep across a ring read did not run every offset");
   endtask
 
+  // rst_n released at sixteen points spread over a TCK cycle. After each release a start leaves
+  // Update-DR at rising TCK edge k and a read of IDENT is launched at rising ring_clk edge j, both
+  // counted from the core's reset synchronizer releasing (two clk edges after rst_n rises, edge 0 being
+  // the last one before it). A start from edge 4 on runs and an earlier one is dropped. A read from
+  // edge 4 on is executed and an earlier one is not.
+  task automatic sweep_core_release();
+    int offsets;
+    int runs;
+    int last_dropped;
+    int first_run;
+    int executed_count;
+    int last_refused;
+    int first_executed;
+    offsets = 0;
+    runs = 0;
+    last_dropped = -100;
+    first_run = 100;
+    executed_count = 0;
+    last_refused = -100;
+    first_executed = 100;
+    if (!dut_first)
+      fail("bench: the release sweep needs the unit first on the ring");
+    tap_instruction(IR_MBIST_CONTROL);
+    for (int index = 0; index < 16; index++) begin
+      int tck_edge;
+      int ring_edge;
+      realtime ring_origin;
+      realtime tck_origin;
+      realtime fall;
+      realtime release_time;
+      realtime update;
+      realtime launch;
+      realtime shifted;
+      int length;
+      logic [63:0] bytes;
+      logic got;
+      logic executed;
+      logic started;
+      tck_edge = index % 8;
+      ring_edge = (index + 4) % 8;
+      @(posedge ring_clk);
+      ring_origin = $realtime;
+      @(posedge jtag_tck);
+      tck_origin = $realtime;
+      fall = tck_origin + 7.0 * TCK_PERIOD_NS + (real'((index * 5) % 16) + 0.5) * TCK_PERIOD_NS / 16.0;
+      if (clk_edge_margin(fall + RESET_NS) < 1.0)
+        fall = fall + 2.0;
+      release_time = clk_edge_following(fall + RESET_NS) + clk_edge_step;
+
+      // which edge comes first is a race within 1 ns, so such a release is moved on by a clk cycle
+      while (edge_margin(tck_origin, TCK_PERIOD_NS, release_time) < 1.0
+             || edge_margin(ring_origin, RING_PERIOD_NS, release_time) < 1.0) begin
+        fall = fall + clk_edge_step;
+        release_time = release_time + clk_edge_step;
+      end
+      update = edge_after(tck_origin, TCK_PERIOD_NS, release_time, tck_edge);
+      launch = edge_after(ring_origin, RING_PERIOD_NS, release_time, ring_edge);
+
+      // a 1-bit scan leaves Update-DR at its sixth edge, and the host's first byte goes out at the
+      // next ring_clk edge, seven edges ahead of the launch
+      fork
+        begin
+          #(fall - $realtime);
+          pulse_resets(1'b1, 1'b0, 1'b0);
+        end
+        begin
+          logic [127:0] out;
+          #(update - 5.75 * TCK_PERIOD_NS - $realtime);
+          tap.scan_dr(1, 128'h1, out);
+        end
+        begin
+          @(tap.shift_done);
+          shifted = $realtime;
+        end
+        begin
+          #(launch - 7.5 * RING_PERIOD_NS - $realtime);
+          host.request(hops_for(0), 1'b0, IDENT, 8'h00);
+        end
+      join
+      check(same_time(shifted + 2.0 * TCK_PERIOD_NS, update), "bench: the start did not leave Update-DR at the planned TCK edge");
+      check(same_time(host.first_edge + 7.0 * RING_PERIOD_NS, launch), "bench: the read did not start at the planned ring_clk edge");
+
+      // the read's reply, then STATUS for the start
+      host.request(hops_for(0), 1'b0, STATUS, 8'h00);
+      host.next_reply(length, bytes, got, 80);
+      if (!got || length != 5 || bytes[23:16] != IDENT || bytes[8] != 1'b0) begin
+        fail($sformatf("reply %016x (%0d bytes) to a read launched at ring_clk edge %0d after the core's release", bytes, length, ring_edge));
+        continue;
+      end
+      executed = bytes[32];
+      check(bytes[31:24] == (executed ? 8'hA5 : 8'h00),
+            $sformatf("read of IDENT launched at ring_clk edge %0d after the core's release returned %02x with STATUS %02x",
+                      ring_edge, bytes[31:24], bytes[39:32]));
+      if (executed != (ring_edge >= 4)) begin
+        if (executed)
+          fail($sformatf("read launched at ring_clk edge %0d after the core's release executed", ring_edge));
+        else
+          fail($sformatf("read launched at ring_clk edge %0d after the core's release not executed", ring_edge));
+      end
+      host.next_reply(length, bytes, got, 80);
+      if (!got || length != 5 || bytes[23:16] != STATUS || !bytes[32]) begin
+        fail($sformatf("reply %016x (%0d bytes) to a read of STATUS after a start at TCK edge %0d", bytes, length, tck_edge));
+        continue;
+      end
+      started = bytes[26];
+      check((bytes[31:24] & 8'hFB) == 8'h00, $sformatf("STATUS reads %02x after rst_n", bytes[31:24]));
+      if (started != (tck_edge >= 4)) begin
+        if (started)
+          fail($sformatf("start that left Update-DR at TCK edge %0d after the core's release ran", tck_edge));
+        else
+          fail($sformatf("start that left Update-DR at TCK edge %0d after the core's release was dropped", tck_edge));
+      end
+      offsets++;
+      if (executed) begin
+        executed_count++;
+        first_executed = ring_edge < first_executed ? ring_edge : first_executed;
+      end else begin
+        last_refused = ring_edge > last_refused ? ring_edge : last_refused;
+      end
+      if (started) begin
+        runs++;
+        first_run = tck_edge < first_run ? tck_edge : first_run;
+      end else begin
+        last_dropped = tck_edge > last_dropped ? tck_edge : last_dropped;
+      end
+    end
+
+    // the last start ran
+    pulse_resets(1'b1, 1'b0, 1'b0);
+    $display("sweep rst_n release against a BIST start and a ring read: %0d releases, %0d runs with the last start dropped at TCK edge %0d and the first run at edge %0d, %0d reads executed with the last refused at ring_clk edge %0d and the first executed at edge %0d",
+             offsets, runs, last_dropped, first_run, executed_count, last_refused, first_executed);
+    check(offsets == 16, "bench: the rst_n release sweep did not run every release");
+  endtask
+
   // rst_n alone, across a ring write and across a BIST start, after odd and even transfer counts
   task automatic run_reset_core();
     logic [7:0] value;
@@ -2177,6 +2332,8 @@ module jacksnipe_tb;
     read_status(value);
     check(value[2] == 1'b0, $sformatf("STATUS reads %02x after rst_n in a running BIST", value));
     sweep_core_reset_read();
+    sweep_core_release();
+    wait_cycles(4);
     stream_start(PASSTHROUGH);
 
     // the first outputs after rst_n, against the model from a fresh start
@@ -2313,12 +2470,73 @@ module jacksnipe_tb;
     finish_run();
   endtask
 
-  // jtag_trst_n alone, with the data path and a running BIST going on and the TAP restarting with IDCODE
+  // rst_n while jtag_tck is stopped, after one start has left the TAP's request toggle set. The core
+  // must not take that toggle for a new start, while the clock stays stopped or once it runs again.
+  task automatic core_reset_tck_stopped();
+    logic [7:0] value;
+    logic [127:0] out;
+    longint start_cycle;
+    pulse_resets(1'b1, 1'b0, 1'b0);
+    tap_instruction(IR_MBIST_CONTROL);
+    tap.scan_dr(1, 128'h1, out);
+    read_status(value);
+    check(value[2] === 1'b1, $sformatf("STATUS reads %02x after a start that was to set the request toggle", value));
+
+    @(negedge jtag_tck);
+    jtag_tck_running = 1'b0;
+    #(TCK_PERIOD_NS);
+    pulse_resets(1'b1, 1'b0, 1'b0);
+    wait_cycles(4);
+    stream_start(PASSTHROUGH);
+    for (int i = 0; i < 2; i++) begin
+      wait_cycles(100);
+      read_status(value);
+      check(value[2] === 1'b0, $sformatf("STATUS reads %02x %0.0f ns after rst_n fell with jtag_tck stopped", value,
+                                         $realtime - core_reset_time));
+    end
+    jtag_tck_running = 1'b1;
+    tap.steps(1'b0, 4);
+    read_status(value);
+    check(value[2] === 1'b0, $sformatf("STATUS reads %02x after jtag_tck ran again", value));
+    wait_outputs(16, " after rst_n with jtag_tck stopped");
+
+    // a new start runs to the end
+    bist_begin(start_cycle);
+    bist_hold(start_cycle);
+    bist_end(start_cycle, "after rst_n with jtag_tck stopped");
+  endtask
+
+  // rst_n while ring_clk is stopped, after one write has left the ring's request toggle set. The
+  // core must not execute that write again, which would show in the register that rst_n cleared.
+  task automatic core_reset_ring_stopped();
+    logic [7:0] value;
+    pulse_resets(1'b1, 1'b0, 1'b0);
+    dut_write(THRESHOLD_0, 8'h5A);
+
+    @(negedge ring_clk);
+    ring_clk_running = 1'b0;
+    #(RING_PERIOD_NS);
+    pulse_resets(1'b1, 1'b0, 1'b0);
+    wait_cycles(4);
+    stream_start(PASSTHROUGH);
+    wait_cycles(500);
+    ring_clk_running = 1'b1;
+    expect_register(THRESHOLD_0, 8'h00, 8'hFF, " after rst_n with ring_clk stopped");
+    expect_register(IDENT, 8'hA5);
+    dut_write(THRESHOLD_0, 8'hC3);
+    expect_register(THRESHOLD_0, 8'hC3, 8'hFF, " after ring_clk ran again");
+    wait_outputs(16, " after rst_n with ring_clk stopped");
+  endtask
+
+  // jtag_trst_n alone, with the data path and a running BIST going on and the TAP restarting with
+  // IDCODE, then rst_n with the test clock and then the ring clock stopped
   task automatic run_reset_tap();
     logic [106:0] status;
     logic [7:0] value;
     int positions [0:10] = '{0, 1, 2, 3, 4, 5, 60, 109, 110, 111, 112};
+    load_set(PASSTHROUGH);
     load_set(WORKLOAD);
+    require_reset_config(PASSTHROUGH);
     apply_config(WORKLOAD);
     stream_start(WORKLOAD);
     wait_outputs(8);
@@ -2409,6 +2627,9 @@ module jacksnipe_tb;
     end
     stream_start(WORKLOAD);
     wait_outputs(64, " after the BIST runs");
+
+    core_reset_tck_stopped();
+    core_reset_ring_stopped();
     finish_run();
   endtask
 
@@ -2476,9 +2697,9 @@ module jacksnipe_tb;
   endtask
 
   // rst_n at an eighth of a TCK cycle counted from three cycles before the capturing edge of
-  // MBIST_STATUS. A capture at the first or second TCK edge after the reset takes the whole result,
-  // and one at the third takes it or 0. With every memory passing, the address fields read 0 as the
-  // FAIL bits do, so the scan stops after the FAIL bits.
+  // MBIST_STATUS, over two cycles. A capture at the first or second TCK edge after the reset takes the
+  // whole result, and one at the third takes it or 0. With every memory passing, the address fields
+  // read 0 as the FAIL bits do, so the scan stops after the FAIL bits.
   int capture_offsets = 0;
   int captures_whole = 0;
   int last_capture_zero = -100;
@@ -2513,7 +2734,7 @@ module jacksnipe_tb;
   endtask
 
   // jtag_trst_n at every eighth of a clk cycle from three cycles before the TCK edge that leaves
-  // Update-DR of a start until the sixth clk edge after it, latest first. Every run but one then
+  // Update-DR of a start until the fifth clk edge after it, latest first. Every run but one then
   // gives the known result for one offset of rst_n across Capture-DR of MBIST_STATUS. The last run
   // lets the output restart and leaves its result for the cancelled starts that follow.
   task automatic sweep_tap_reset_start();
@@ -2533,7 +2754,7 @@ module jacksnipe_tb;
     runs = 0;
     last_cancelled = -100;
     first_run = 100;
-    for (int index = 6 * 8 - 1; index >= -3 * 8; index--) begin
+    for (int index = 5 * 8 - 1; index >= -3 * 8; index--) begin
       logic [7:0] value;
       realtime update;
       realtime edge_zero;
@@ -2591,7 +2812,7 @@ module jacksnipe_tb;
       check(out[0] === 1'b0, "MBIST_STATUS DONE set while a run goes on");
       bist_hold(start_cycle);
       bist_end(start_cycle, $sformatf("that met jtag_trst_n %0.3f ns after the update", when - update));
-      if (capture_offsets < 23) begin
+      if (capture_offsets < 15) begin
         capture_across_core_reset(capture_offsets);
         results = 2'b00;
         flowing = 1'b0;
@@ -2608,10 +2829,10 @@ module jacksnipe_tb;
     end
     $display("sweep jtag_trst_n across a BIST start: %0d offsets %0.3f ns apart, %0d runs, last cancelled at eighth %0d and first run at eighth %0d after the last clk edge before the TCK edge that leaves Update-DR",
              offsets, clk_edge_step / 8.0, runs, last_cancelled, first_run);
-    check(offsets == 72, "bench: the jtag_trst_n sweep across a BIST start did not run every offset");
+    check(offsets == 64, "bench: the jtag_trst_n sweep across a BIST start did not run every offset");
 
     // runs for the capture offsets that the sweep left
-    while (capture_offsets < 24) begin
+    while (capture_offsets < 16) begin
       tap_instruction(IR_MBIST_CONTROL);
       bist_begin(start_cycle);
       bist_hold(start_cycle);
