@@ -23,3 +23,8 @@ No port shows the other four, so they have no test.
 - 101: the inversion acts only in the settle, entry, exit and drain states, which last 8 and 12 cycles. Both counts are even, so ``element`` is 0 again on entering the March and idle states, and it is read only in the March state.
 
 The arguments for 90 and 101 were also checked with small formal models of the input stage, trackers and notch, and of both controllers, outside the project. Mutants 26 and 106 are caught only by the BIST fault testbench, which does not count at a release. A faulty memory model in the design's own testbench would catch them, and was not written.
+
+Release 1.2
+-----------
+
+The draw on release 1.2's RTL (``signoff run --only lock,design,bench,coverage,mutants -j 4`` at commit ``9f49537``) leaves the same four survivors, numbered 10, 26, 90 and 101 there: 27 of 30 caught, and 17 of 20 in control logic. The first draw on the new crossing RTL, before the reset sweeps were in the bench, also left mutant 24, the scan select of the core-side far-reset synchronizer of the BIST crossing inverted, which hands the TAP's reset to the core's side straight from its net. The ``reset_all`` run's sweep of ``jtag_trst_n`` over a BIST start catches it ("BIST did not start though jtag_trst_n fell after clk edge 3").

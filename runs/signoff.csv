@@ -1,20 +1,20 @@
 name,figure,value
 jacksnipe,bench_latency_cycles,2251
 jacksnipe,bench_output_interval_cycles,6
-jacksnipe,cell_area_um2,1.4292e+06
+jacksnipe,cell_area_um2,1.43813e+06
 jacksnipe,core_area_um2,4.13521e+06
 jacksnipe,die_area_um2,4.21858e+06
-jacksnipe,excepted_endpoints,45802
+jacksnipe,excepted_endpoints,45448
 jacksnipe,exceptions,39
-jacksnipe,hold_slack_ns,0.088124
+jacksnipe,hold_slack_ns,0.09788
 jacksnipe,latency_spread_cycles,0
 jacksnipe,max_delays_ns,116.944
 jacksnipe,period_ns,6.944
-jacksnipe,power_mw,170.219
-jacksnipe,setup_slack_ns,0.102758
-jacksnipe,synth_cells,75748
-jacksnipe,timed_endpoints,121537
-jacksnipe,wire_length_um,5.46409e+06
+jacksnipe,power_mw,170.486
+jacksnipe,setup_slack_ns,0.13587
+jacksnipe,synth_cells,75831
+jacksnipe,timed_endpoints,121288
+jacksnipe,wire_length_um,5.5419e+06
 jacksnipe_rev2,bench_latency_cycles,2251
 jacksnipe_rev2,bench_output_interval_cycles,6
 jacksnipe_rev2,cell_area_um2,1.42943e+06

@@ -116,6 +116,11 @@ from = ["u_core_reset.u_sync.q", "u_ring_reset.u_sync.q", "u_tap_reset.u_sync.q"
 reason = "a synchronized reset reaches another domain only through a far-reset synchronizer there, which catches the assertion and passes it on at an edge of that domain's clock, so each crossing is reset as a pair and no transfer is cut short"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_bist_crossing.u_destination_reset.u_sync.q", "u_ring_crossing.u_destination_reset.u_sync.q"]
+reason = "the TAP's and the ring's view of the core reset, taken into the core by a two-stage synchronizer without reset, which holds the core's side of the crossing in reset until the far side has cleared its own"
+
+[[crossing]]
 scheme = "other"
 from = ["jtag_trst_n"]
 to = ["u_tap.instruction", "u_tap.instruction_shift", "u_tap.jtag_tdo", "u_tap.state"]
