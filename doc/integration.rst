@@ -6,9 +6,9 @@ Jacksnipe-AJ is delivered as a hard block for the chip top. The chip carries one
 Views
 -----
 
-``make views`` writes the hand-off views of release 1.0 into ``build/jacksnipe/handoff/`` and those of revision 2 into ``build/jacksnipe/handoff_rev2/``. They are built from the layouts, never committed.
+``make views`` writes the hand-off views of the final layout into ``build/jacksnipe/handoff/``. They are built from the layout, never committed.
 
-Revision 2 is an ECO on release 1.0's layout (``doc/plan.rst``, section Revision 2). Its outline, pins, pin order, supply straps and placement are release 1.0's, so the abstract, the pin order and the supply taps are the same for both revisions, and a chip floorplanned with release 1.0 takes revision 2 without change. Its netlist, SPEF, timing models and chain definition differ: they hold the new flip-flops and the cells of the edit, and two chains are one flip-flop longer. The registers at the ports are the same, so the port timing moves only with the parasitics of the rerouted nets. Revision 2 reads 0x25A17001 in IDCODE and has ``STATUS.INPUT_CLIPPED``; release 1.0 reads 0x15A17001.
+Release 1.2 keeps the outline, the pins and their order, and the supply straps and taps of releases 1.0 and 1.1, so a chip floorplanned with either takes it without change. Its placement, netlist, SPEF, timing models and chain definition are new, because the layout was built again from the sources. It reads 0x25A17001 in IDCODE and has ``STATUS.INPUT_CLIPPED``, as release 1.1 does.
 
 =========================== =====================================================================
 File                        Contents
@@ -55,7 +55,7 @@ Supply
 
 The supply pins ``VDD`` and ``VSS`` are TopMetal1 straps across the block's width. Signals use Metal2 to TopMetal1, and TopMetal2 is left to the chip. The chip must tap each rail at five points along the length, at x = (2k + 1) L / 10 for k = 0 to 4, where L is the block length (4,592.70 um), from TopMetal2 down to the nearest TopMetal1 strap of that rail.
 
-The block's static IR drop, with those five taps as ideal sources and 1.25 times the full-load workload's power, is 0.73% of the supply (8.8 mV) in run ``rel1``. The chip's grid, from its bumps to the five taps, therefore has 1.27% of the supply (15.2 mV) left of the 2% that the specification allows per rail.
+The block's static IR drop, with those five taps as ideal sources and 1.25 times the full-load workload's power, is 0.77% of the supply (9.3 mV) in run ``rel12``. The chip's grid, from its bumps to the five taps, therefore has 1.23% of the supply (14.7 mV) left of the 2% that the specification allows per rail.
 
 Clocks and resets
 -----------------
@@ -87,7 +87,7 @@ Ports                                   Clock          Budget               Neig
 ``scan_*``                              test clock     18 ns of 40 ns       tester
 ======================================= ============== ==================== ========================================
 
-Each budget is measured from the mean arrival of its clock at the block's registers, not from the clock pin. In run ``rel1`` at the slow corner that arrival is 3.55 ns after the ``clk`` pin, 1.54 ns after ``ring_clk`` and 1.06 ns after ``jtag_tck`` (sign-off's clock figures). The neighbour's path must fit in the rest of the period. The resets are bounded by one period of their own clock (``set_max_delay``) and have no hold requirement.
+Each budget is measured from the mean arrival of its clock at the block's registers, not from the clock pin. In run ``rel12`` at the slow corner that arrival is 3.57 ns after the ``clk`` pin, 1.00 ns after ``ring_clk`` and 1.07 ns after ``jtag_tck`` (sign-off's clock figures). The neighbour's path must fit in the rest of the period. The resets are bounded by one period of their own clock (``set_max_delay``) and have no hold requirement.
 
 Scan
 ----

@@ -40,4 +40,8 @@ rev2 try 1 ECO, sign-off     +0.038   0.0          +0.088    n/a        0 (0) 1,
 rev2       ECO, sign-off     +0.103   0.0          +0.088    n/a        0 (0) 1,429,433    ``rev2.rst``
 rel11      GDS, sign-off     +0.103   0.0          +0.088    0          0 (0) 1,429,199    ``rel11.rst``
 rel11 rev2 ECO, sign-off     +0.103   0.0          +0.088    n/a        0 (0) 1,429,433    ``rel11.rst``
+rel12 try1 global route      n/a      n/a          n/a       3          n/a   n/a          ``rel12.rst``
+rel12 try2 global route      n/a      n/a          n/a       n/a        n/a   n/a          ``rel12.rst``
+rel12 try3 global route      n/a      n/a          n/a       12         n/a   n/a          ``rel12.rst``
+rel12      GDS, sign-off     +0.136   0.0          +0.098    0          0 (0) 1,438,132    ``rel12.rst``
 ========== ================= ======== ============ ========= ========== ===== ============ ====================
