@@ -107,6 +107,23 @@ Own checks
 
 The utilization is 0.09 points over the check's limit, about 3,700 um2 of cells. Release 1.1's layout had 52.9%. The hold cells grew from 701 (11,447 um2) to 1,042 (17,015 um2), and the post-route repair's first round put 893 buffers at pins. The outline is fixed, so the next step is area recovery after the repair, resizing cells with setup slack and removing repair buffers that no limit needs, followed by incremental routing. It was not written or run in this run, and the miss stands in ``signoff/pending``.
 
+Release run
+-----------
+
+``signoff run signoff/jacksnipe.toml --release -j 8`` ran on the same layout from 17:44 to 18:03, with the working tree at commit ``30f71d4``::
+
+    PASS  equiv        6 of 6 items passed, 110 s
+    PASS  bench        17 of 17 items passed, 129 s
+    PASS  coverage     3 of 3 items passed, 164 s
+    PASS  gatesim      24 of 24 items passed, 776 s
+    PASS  lvs          10 of 10 items passed, 856 s
+    PASS  drc          3 of 3 items passed, 917 s
+    PASS  mutants      2 of 2 items passed, 1052 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS jacksnipe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Coverage was 99.6% of lines and 92.7% of branches, and the design's own testbench caught 27 of 30 mutants and 17 of 20 in control logic (``runs/mutants.rst``).
+
 Not run
 -------
 
