@@ -642,6 +642,7 @@ module jacksnipe #(
     .jtag_tck           (jtag_tck),
     .jtag_trst_n        (jtag_trst_n),
     .rst_n              (tap_reset_n),
+    .scan_mode          (scan_mode),
     .jtag_tms           (jtag_tms),
     .jtag_tdi           (jtag_tdi),
     .jtag_tdo           (jtag_tdo),

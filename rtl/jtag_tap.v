@@ -2,6 +2,7 @@ module jtag_tap (
   input  wire        jtag_tck,
   input  wire        jtag_trst_n,
   input  wire        rst_n,
+  input  wire        scan_mode,
   input  wire        jtag_tms,
   input  wire        jtag_tdi,
   output reg         jtag_tdo,
@@ -131,9 +132,10 @@ module jtag_tap (
                           results_valid & ~|bist_fail,
                           results_valid};
 
-  // the captured results change only in the time step in which jtag_tck rises, or with the TAP's own reset
+  // Outside scan mode the captured results change only in the time step in which jtag_tck rises, or
+  // with the TAP's own reset. In scan mode a core reset reaches bist_ready at once.
   always @(status_word) begin
-    assert ((jtag_tck && !$sampled(jtag_tck)) || !rst_n);
+    assert (scan_mode || (jtag_tck && !$sampled(jtag_tck)) || !rst_n);
   end
 
   reg  [STATUS_BITS-1:0] data_shift;

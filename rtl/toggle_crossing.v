@@ -146,14 +146,15 @@ module toggle_crossing #(
   assign destination_data = held_request;
   assign source_response  = held_response;
 
-  // Strobe and answer change only in the time step in which the clock that takes them rises, or with
-  // that side's own reset. $sampled gives the clock's value from before the time step.
+  // Outside scan mode, strobe and answer change only in the time step in which the clock that takes
+  // them rises, or with that side's own reset. Scan mode takes every reset straight from its port, so
+  // a reset acts on both sides at once there. $sampled gives the clock's value from before the time step.
   always @(destination_strobe) begin
-    assert ((destination_clk && !$sampled(destination_clk)) || !destination_rst_n);
+    assert (scan_mode || (destination_clk && !$sampled(destination_clk)) || !destination_rst_n);
   end
 
   always @(source_ready or source_answered) begin
-    assert ((source_clk && !$sampled(source_clk)) || !source_rst_n);
+    assert (scan_mode || (source_clk && !$sampled(source_clk)) || !source_rst_n);
   end
 
 endmodule

@@ -1491,7 +1491,12 @@ module jacksnipe_tb;
       end
     end
     clear_input_clipped();
-    finish_run();
+
+    // resets in scan mode, from a fresh start
+    stream_stop();
+    pulse_resets(1'b1, 1'b1, 1'b1);
+    tap_idcode_after_reset("before the resets in scan mode");
+    run_scan_reset();
   endtask
 
   task automatic run_excision();
@@ -2905,6 +2910,244 @@ module jacksnipe_tb;
     finish_run();
   endtask
 
+  // Whether rst_n can fall within reach of center and rise RESET_NS later, each at least ring_margin
+  // from a rising ring_clk edge, tck_margin from a rising jtag_tck edge and 1 ns from a rising clk
+  // edge, and the time nearest center that does.
+  function automatic bit quiet_fall(input realtime center, input real reach, input realtime ring_origin,
+                                    input realtime tck_origin, input real ring_margin, input real tck_margin,
+                                    output realtime fall);
+    for (int step = 0; 0.25 * real'((step + 1) / 2) <= reach; step++) begin
+      fall = center + (step % 2 == 1 ? -0.25 : 0.25) * real'((step + 1) / 2);
+      if (edge_margin(ring_origin, RING_PERIOD_NS, fall) >= ring_margin
+          && edge_margin(ring_origin, RING_PERIOD_NS, fall + RESET_NS) >= ring_margin
+          && edge_margin(tck_origin, TCK_PERIOD_NS, fall) >= tck_margin
+          && edge_margin(tck_origin, TCK_PERIOD_NS, fall + RESET_NS) >= tck_margin
+          && clk_edge_margin(fall) >= 1.0 && clk_edge_margin(fall + RESET_NS) >= 1.0)
+        return 1'b1;
+    end
+    fall = center;
+    return 1'b0;
+  endfunction
+
+  // Ten ring accesses one idle cycle apart, so one is launched every six ring_clk edges, with rst_n
+  // falling about 10 ns after edge position counted from the first launch. Scan mode leaves the
+  // outcome of an access that the reset cuts open, so only its reply is taken. One launched while
+  // rst_n is low is refused. One launched at the fourth ring_clk edge after the point two clk edges
+  // past the rise of rst_n, or later, is executed.
+  task automatic scan_reset_traffic(input int position);
+    logic write [0:9];
+    logic [7:0] address [0:9];
+    logic [7:0] data [0:9];
+    int model [0:255];
+    realtime launch;
+    realtime tck_origin;
+    realtime fall;
+    realtime rise;
+    realtime settled;
+    realtime offset;
+    bit cleared;
+    int done;
+    int cut;
+    int refused;
+    int after;
+    int required;
+    write = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0};
+    address = '{THRESHOLD_0, THRESHOLD_0, THRESHOLD_1, THRESHOLD_1, THRESHOLD_0, THRESHOLD_0, THRESHOLD_1, THRESHOLD_1,
+                CONTROL, THRESHOLD_1};
+    data = '{8'h5A ^ 8'(position), 8'h00, 8'hC3 ^ 8'(position), 8'h00, 8'h3C + 8'(position), 8'h00, 8'h00,
+             8'h81 + 8'(position), 8'h00, 8'h00};
+    foreach (model[i])
+      model[i] = -1;
+    model[CONTROL] = config_value(WORKLOAD, CONTROL) < 0 ? 0 : config_value(WORKLOAD, CONTROL) & 8'h07;
+    cleared = 1'b0;
+    done = 0;
+    cut = 0;
+    refused = 0;
+    after = 0;
+    required = 0;
+
+    // The phases of the three clocks here depend on what ran before, so the traffic waits for a
+    // ring_clk edge that lets rst_n fall within 2 ns of its aim and still keep clear of every edge.
+    @(posedge jtag_tck);
+    tck_origin = $realtime;
+    @(posedge ring_clk);
+    for (int edges = 1; !quiet_fall($realtime + real'(8 + position) * RING_PERIOD_NS + 10.0, 2.0, $realtime,
+                                    tck_origin, 8.0, 3.0, fall); edges++) begin
+      if (edges > 64) begin
+        fail("bench: no ring_clk edge lets rst_n fall 8 to 12 ns after it");
+        break;
+      end
+      @(posedge ring_clk);
+    end
+
+    fork
+      begin
+        for (int i = 0; i < 10; i++)
+          host.request(hops_for(0), write[i], address[i], data[i]);
+      end
+      begin
+        @(posedge ring_clk);
+        launch = $realtime + 7.0 * RING_PERIOD_NS;
+        rise = fall + RESET_NS;
+        settled = edge_after(launch, RING_PERIOD_NS, rise + 2.0 * clk_edge_step, 4);
+        #(fall - $realtime);
+        pulse_resets(1'b1, 1'b0, 1'b0);
+      end
+    join
+    check(same_time(host.first_edge + 7.0 * RING_PERIOD_NS, launch + 54.0 * RING_PERIOD_NS),
+          "bench: the accesses did not start at the planned ring_clk edges");
+    offset = fall - launch - real'(position) * RING_PERIOD_NS;
+    check(offset >= 8.0 && offset <= 12.0, $sformatf("bench: rst_n fell %0.3f ns after the ring_clk edge", offset));
+
+    for (int i = 0; i < 10; i++) begin
+      int length;
+      logic [63:0] bytes;
+      logic got;
+      logic executed;
+      realtime start;
+      string what;
+      start = launch + real'(6 * i) * RING_PERIOD_NS;
+      what = $sformatf("%s of %02x launched %0.3f ns from the fall of rst_n in scan mode", write[i] ? "write" : "read",
+                       address[i], start - fall);
+      host.next_reply(length, bytes, got, 80);
+      if (!got || length != 5 || bytes[7:0] != hops_for(0) - 8'd2 || bytes[15:8] != {7'd0, write[i]}
+          || bytes[23:16] != address[i] || (write[i] && bytes[31:24] != data[i])) begin
+        fail($sformatf("reply %016x (%0d bytes) to the %s", bytes, length, what));
+        continue;
+      end
+      executed = bytes[32];
+
+      // reply placed before the reset
+      if (start + 5.0 * RING_PERIOD_NS < fall) begin
+        done++;
+        check(executed, {what, " not executed"});
+      end else begin
+        if (!cleared) begin
+          model[THRESHOLD_0] = 0;
+          model[THRESHOLD_1] = 0;
+          model[CONTROL] = 0;
+          cleared = 1'b1;
+        end
+        if (start < fall) begin
+          cut++;
+          continue;
+        end
+        if (start < rise) begin
+          refused++;
+          check(!executed, {what, " executed while rst_n was low"});
+        end else begin
+          after++;
+          if (start > settled - 0.01) begin
+            required++;
+            check(executed, $sformatf("%s not executed, %0.3f ns after the release", what, start - rise));
+          end
+        end
+      end
+
+      // outcome against the registers
+      if (!executed) begin
+        check(write[i] || bytes[31:24] == 8'h00, $sformatf("%s not executed but returned %02x", what, bytes[31:24]));
+        continue;
+      end
+      if (write[i])
+        model[address[i]] = int'(data[i]);
+      else if (model[address[i]] >= 0)
+        check(int'(bytes[31:24]) == model[address[i]],
+              $sformatf("%s returned %02x, expected %02x", what, bytes[31:24], model[address[i]]));
+    end
+    $display("scan mode rst_n %0.3f ns after ring_clk edge %0d of the traffic: %0d accesses before it, %0d cut, %0d refused, %0d after the release, of which %0d required",
+             offset, position, done, cut, refused, after, required);
+    check(required != 0, "bench: no access came late enough after the release to be required");
+    expect_register(THRESHOLD_0, 8'(model[THRESHOLD_0]), 8'hFF, " after rst_n in scan mode and the accesses that followed");
+    expect_register(THRESHOLD_1, 8'(model[THRESHOLD_1]), 8'hFF, " after rst_n in scan mode and the accesses that followed");
+  endtask
+
+  // rst_n in scan mode across ring traffic, then after a BIST run
+  task automatic run_scan_reset();
+    logic [7:0] value;
+    logic [106:0] status;
+    longint start_cycle;
+    int positions [0:4] = '{8, 12, 21, 29, 4};
+    load_set(PASSTHROUGH);
+    load_set(WORKLOAD);
+    require_reset_config(PASSTHROUGH);
+    if (!dut_first)
+      fail("bench: the scan mode run needs the unit first on the ring");
+
+    // every reset high, so the unit runs as in normal operation
+    scan_mode = 1'b1;
+    wait_cycles(8);
+    apply_config(WORKLOAD);
+    stream_start(WORKLOAD);
+    wait_outputs(64, " in scan mode");
+
+    foreach (positions[i]) begin
+      if (i != 0) begin
+        stream_stop();
+        apply_config(WORKLOAD);
+        stream_start(WORKLOAD);
+        wait_cycles(60);
+      end
+      scan_reset_traffic(positions[i]);
+      stream_start(PASSTHROUGH);
+      read_status(value);
+      check(value[7:1] == clip_status() >> 1, $sformatf("STATUS reads %02x after rst_n in scan mode", value));
+      if (value[0])
+        clear_strobe_error();
+
+      // every register that the workload wrote, apart from the thresholds that the traffic wrote
+      batch.delete();
+      for (int k = 0; k < config_count[WORKLOAD]; k++)
+        if (config_word(WORKLOAD, 2 * k)[7:0] != THRESHOLD_0 && config_word(WORKLOAD, 2 * k)[7:0] != THRESHOLD_1)
+          batch_add(0, 1'b0, config_word(WORKLOAD, 2 * k)[7:0], 8'h00);
+      batch_run();
+      foreach (batch[k]) begin
+        if (!batch[k].executed)
+          fail($sformatf("read of %02x not executed after rst_n in scan mode", batch[k].address));
+        else if (batch[k].result !== reset_value(batch[k].address))
+          fail($sformatf("register %02x reads %02x after rst_n in scan mode, reset value %02x", batch[k].address,
+                         batch[k].result, reset_value(batch[k].address)));
+      end
+      wait_outputs(32, " after rst_n in scan mode");
+    end
+
+    // the run itself needs scan mode off
+    scan_mode = 1'b0;
+    wait_cycles(8);
+    tap_instruction(IR_MBIST_CONTROL);
+    bist_begin(start_cycle);
+    bist_hold(start_cycle);
+    bist_end(start_cycle, "outside scan mode");
+    bist_status(status);
+    check_bist_pass(status, "after a run outside scan mode");
+    scan_mode = 1'b1;
+    wait_cycles(8);
+    bist_status(status);
+    check_bist_pass(status, "in scan mode with every reset high");
+
+    // rst_n away from every clock edge, after which the TAP reads 0
+    begin
+      realtime ring_origin;
+      realtime tck_origin;
+      realtime fall;
+      @(posedge ring_clk);
+      ring_origin = $realtime;
+      @(posedge jtag_tck);
+      tck_origin = $realtime;
+      if (!quiet_fall($realtime + 2.0 * RING_PERIOD_NS, 2.0 * RING_PERIOD_NS, ring_origin, tck_origin, 8.0, 8.0, fall))
+        fail("bench: no time fits rst_n away from the clock edges");
+      #(fall - $realtime);
+      pulse_resets(1'b1, 1'b0, 1'b0);
+    end
+    bist_status(status);
+    check(status === '0, $sformatf("MBIST_STATUS reads %027x after rst_n in scan mode", status));
+
+    stream_start(PASSTHROUGH);
+    check_reset_table(1'b0, "after rst_n in scan mode");
+    wait_outputs(64, " after rst_n in scan mode");
+    finish_run();
+  endtask
+
   // watchdog
   initial begin
     int limit_us;
@@ -2934,6 +3177,7 @@ module jacksnipe_tb;
       "reset_ring": run_reset_ring();
       "reset_tap": run_reset_tap();
       "reset_all": run_reset_all();
+      "scan_reset": run_scan_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
