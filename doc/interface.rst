@@ -39,7 +39,7 @@ A sample strobe is accepted from the third ``clk`` cycle after ``rst_n`` rises. 
 Sample interface
 ----------------
 
-``in_valid`` must be high for exactly one ``clk`` cycle in every six. ``in_i`` and ``in_q`` are taken in that cycle. The first strobe after reset may come in any cycle. If a strobe comes earlier than six cycles after the one before, or none has come seven cycles after it, the unit sets ``STATUS.STROBE_ERROR`` and restarts its data path as after ``rst_n``, keeping its configuration. An early strobe is taken as the first sample of the new stream. After a missing strobe the next strobe is the first sample of the new stream. An input that stops gives one error, not one for every later slot. In scan mode (``scan_mode`` = 1, ``scan_en`` = 0) the resets come straight from their ports, and with them high the unit runs as in normal operation.
+``in_valid`` must be high for exactly one ``clk`` cycle in every six. ``in_i`` and ``in_q`` are taken in that cycle. The first strobe after reset may come in any cycle. If a strobe comes earlier than six cycles after the one before, or none has come seven cycles after it, the unit sets ``STATUS.STROBE_ERROR`` and restarts its data path as after ``rst_n``, keeping its configuration. An early strobe is taken as the first sample of the new stream. After a missing strobe the next strobe is the first sample of the new stream. An input that stops gives one error, not one for every later slot. In scan mode (``scan_mode`` = 1, ``scan_en`` = 0) the resets come straight from their ports and act at once in every domain, so the reset timing of the crossings given below and in the BIST and TAP usage note holds outside scan mode. With the resets high the unit runs as in normal operation.
 
 ``out_valid`` is high for one cycle in six, exactly one latency after the ``in_valid`` of the same sample. ``out_i`` and ``out_q`` change only in the cycle in which ``out_valid`` is high and hold their value until the next strobe. ``rst_n`` clears them to 0. After ``rst_n``, a strobe error or the end of BIST, ``out_valid`` stays low until one latency after the first sample accepted after the restart, and the samples that come out match the reference model run from a fresh start on the samples accepted since the restart. A BIST run and a strobe error clear the status values as ``rst_n`` does, so FREQ follows F0, and AMP, EXCISED, W_I_1 and W_Q_1 read 0 until the data path updates them (FREQ and the coefficients at the next accepted sample, AMP at the next correction and EXCISED at the end of the next frame).
 

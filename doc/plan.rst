@@ -214,7 +214,7 @@ A ring access crosses to the core as a toggle request with its command, address 
 
 Each crossing is reset as a pair. Each side takes the other domain's reset through a stage that the far reset clears at once, followed by a two-stage synchronizer on its own clock. It sees an assertion at the second rising edge of its own clock after it, or the third if the synchronizer resolves late, and its toggle registers clear right after that edge, never between two edges. It sees the release at the third rising edge after the far domain's synchronized reset rises, or the fourth if late. A request made while the far side is in reset, as the near side sees it, completes at once and is marked as not executed. The core's side of each crossing leaves reset only after it has seen, through another two-stage synchronizer, that the ring or TAP side has cleared its own registers since the core's reset was asserted. With ``ring_clk`` or ``jtag_tck`` slow, or stopped during ``rst_n``, the core's side stays in reset until that clock has run for two edges, so the core never takes a request toggle from before its reset for a new request.
 
-The held command, address, data and read data have no reset, and the far side reads them only after the toggle that follows them has passed its synchronizer. The receiving side delays the synchronized request toggle two cycles more than the synchronized far-side reset, so a request toggle cleared by a reset of the source never reaches the strobe. The source side takes the synchronized acknowledge one cycle after its far-side reset synchronizer, so an acknowledge cleared by a reset of the receiving side is never taken for an answer. A reset of one domain therefore never changes a strobe or an answer that another domain takes between two edges of that domain's clock. A ring write is executed whole or not at all, and no other register changes. A BIST start is taken or cancelled, and the data path is held only by a run. A ring read is reported as executed with its read value, or as not executed with read data 0.
+The held command, address, data and read data have no reset, and the far side reads them only after the toggle that follows them has passed its synchronizer. The receiving side delays the synchronized request toggle two cycles more than the synchronized far-side reset, so a request toggle cleared by a reset of the source never reaches the strobe. The source side takes the synchronized acknowledge one cycle after its far-side reset synchronizer, so an acknowledge cleared by a reset of the receiving side is never taken for an answer. Outside scan mode, a reset of one domain therefore never changes a strobe or an answer that another domain takes between two edges of that domain's clock. A ring write is executed whole or not at all, and no other register changes. A BIST start is taken or cancelled, and the data path is held only by a run. A ring read is reported as executed with its read value, or as not executed with read data 0.
 
 Each BIST collar keeps its fail flag and first failing address through ``rst_n``, and a BIST start clears them. The TAP captures them in MBIST_STATUS only while its synchronized done flag is set and the crossing has been ready for two TCK cycles, so a capture takes the results of a completed run whole or 0.
 
