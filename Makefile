@@ -18,8 +18,10 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) SDC_FILE=$(FLOW_SDC) RTL_DIR=$(RTL_DIR) TRACKERS=$(TRACKERS) \
 	SRAM_LIB_DIR=$(VIEWS)
 
+.DELETE_ON_ERROR:
+
 .PHONY: ci synth floorplan place place-timing place-report place-picture early check-floorplan check-chains chains scan-shift clean \
-	final final-report eco-stage eco-check1 eco-round2 signoff own-checks reset-four-state check-layout bist-power views \
+	final final-report eco-stage eco-round2 signoff own-checks reset-four-state check-layout bist-power views \
 	layout-picture bist-fault view-set
 
 ci:
@@ -114,44 +116,56 @@ scan-shift: chains
 # (flow/eco.tcl) in two rounds: round 1 as the flow variant "eco" on the routed base layout, which
 # routes every net again, and round 2 as the variant "eco2" on round 1's layout, which routes only
 # the nets that it touches. The stock final report and GDS steps run on round 2's 6_1_fill.odb, and
-# its 6_final.odb and 6_final.gds are the signed-off layout. eco-stage restarts the repair from the
+# its 6_final.odb and 6_final.gds are the signed-off layout. Each round is redone when its source
+# layout or the repair scripts are newer than its result; eco-stage restarts the repair from the
 # routed base layout, eco-round2 from round 1's. flow/eco_check.tcl reads each round's figures and
 # parasitics in a session of its own, and round 2 repairs on round 1's.
 ROUND1_RESULTS := $(WORK)/results/ihp-sg13g2/jacksnipe/eco
 ECO_RESULTS := $(WORK)/results/ihp-sg13g2/jacksnipe/eco2
 ECO_REPORTS := $(WORK)/reports/ihp-sg13g2/jacksnipe/eco2
+ROUND1 := $(ROUND1_RESULTS)/6_1_fill.odb
+ROUND2 := $(ECO_RESULTS)/6_1_fill.odb
 FINAL := $(ECO_RESULTS)/6_final.odb
+ECO_SCRIPTS := flow/eco.tcl flow/eco_parasitics.tcl flow/eco_check.tcl flow/macro_ties.tcl
 
 final: place-timing
 	$(ORFS) finish
-	$(MAKE) --no-print-directory eco-stage
 	$(MAKE) --no-print-directory final-report
 
-eco-stage:
+$(RESULTS)/6_final.odb:
+	$(MAKE) --no-print-directory place-timing
+	$(ORFS) finish
+
+$(ROUND1): $(RESULTS)/6_final.odb $(ECO_SCRIPTS)
 	mkdir -p $(ROUND1_RESULTS)
-	rm -f $(ROUND1_RESULTS)/6_1_fill.odb
+	rm -f $@
 	cp $(RESULTS)/6_final.odb $(ROUND1_RESULTS)/5_eco_source.odb
 	cp $(RESULTS)/6_final.sdc $(ROUND1_RESULTS)/5_eco_source.sdc
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	test -f $(ROUND1_RESULTS)/6_1_fill.odb
+	test -f $@
 	cp $(ROUND1_RESULTS)/5_eco_source.sdc $(ROUND1_RESULTS)/6_1_fill.sdc
-	$(MAKE) --no-print-directory eco-check1
-	$(MAKE) --no-print-directory eco-round2
-
-# round 1's figures and parasitics for each corner, in a session of their own
-eco-check1:
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_check.tcl RUN_LOG_NAME_STEM=6_0_eco_check
 
-eco-round2:
+$(ROUND2): $(ROUND1)
 	mkdir -p $(ECO_RESULTS)
-	rm -f $(ECO_RESULTS)/6_1_fill.odb
-	cp $(ROUND1_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/5_eco_source.odb
+	rm -f $@
+	cp $(ROUND1) $(ECO_RESULTS)/5_eco_source.odb
 	cp $(ROUND1_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_eco_source.sdc
 	$(ORFS) FLOW_VARIANT=eco2 ECO_ROUND=2 ECO_PARASITICS=$(ROUND1_RESULTS)/6_check run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	test -f $(ECO_RESULTS)/6_1_fill.odb
+	test -f $@
 	cp $(ECO_RESULTS)/5_eco_source.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(CURDIR)/flow/eco_check.tcl RUN_LOG_NAME_STEM=6_0_eco_check
+
+$(FINAL): $(ROUND2)
 	$(ORFS) FLOW_VARIANT=eco2 do-6_report do-gds
+
+eco-stage:
+	rm -f $(ROUND1)
+	$(MAKE) --no-print-directory final-report
+
+eco-round2:
+	rm -f $(ROUND2)
+	$(MAKE) --no-print-directory final-report
 
 # clock lead, skew, clock-pin slew and hold cells of the final layout, one corner a session
 final-report: $(foreach corner,slow fast typ,$(ECO_REPORTS)/6_clock_$(corner).txt)
@@ -199,9 +213,6 @@ bist-fault:
 # read back by the tool that consumes it
 HANDOFF := $(WORK)/handoff
 VIEW_LOGS := $(WORK)/handoff_logs
-
-$(FINAL):
-	$(MAKE) --no-print-directory final
 
 views: $(FINAL) $(SRAM_LIBS)
 	$(MAKE) --no-print-directory view-set

@@ -69,7 +69,9 @@ global_route -start_incremental
 # the SRAM data-pin slews and A_DOUT loads as they were. So every pin that misses a slew or load
 # limit with the extracted wires gets a buffer of its own beside it: a load pin that sees too slow a
 # transition is driven by a buffer at the pin, and an output with too much load, or too slow a
-# transition of its own, drives only a buffer at the output, which takes over all its loads.
+# transition of its own, drives only a buffer at the output, which takes over all its loads. A
+# buffer at a load pin drives that pin alone from beside it, so the smallest buffer serves there (the
+# 4x buffer of run rel12 put 554 such buffers at 14.5 um2 each).
 proc eco_violators {} {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
@@ -101,7 +103,7 @@ proc eco_slow_macro_inputs {} {
   return $pins
 }
 
-proc eco_buffer_pins {buffer extra} {
+proc eco_buffer_pins {output_buffer pin_buffer extra} {
   set block [ord::get_db_block]
   set count 0
   set done {}
@@ -128,8 +130,10 @@ proc eco_buffer_pins {buffer extra} {
         if {[get_property $load direction] eq "input"} { lappend loads $load }
       }
       if {![llength $loads]} continue
+      set buffer $output_buffer
     } else {
       set loads [list $pin]
+      set buffer $pin_buffer
     }
     insert_buffer -buffer_cell $buffer -load_pins $loads -buffer_name eco_buffer_$count \
       -net_name eco_net_$count -location [list $x $y]
@@ -325,7 +329,7 @@ proc eco_loaded_gate_outputs {limit} {
 if {[env_var_exists_and_non_empty ECO_PARASITICS]} {
   set extra [concat $extra [eco_loaded_gate_outputs 0.24]]
 }
-puts "ECO: [eco_buffer_pins sg13g2_buf_4 $extra] buffers at pins that miss or near a slew or load limit, or lie far from their net"
+puts "ECO: [eco_buffer_pins sg13g2_buf_4 sg13g2_buf_1 $extra] buffers at pins that miss or near a slew or load limit, or lie far from their net"
 
 # Slew, load and fanout with 20% margin on load and 10% on slew. Rerouting moves loads by several
 # fF: in run fp14 a register output that round 1 left under the 300 fF limit came out at 305.6 fF,
@@ -373,6 +377,73 @@ if {[eco_buffer_slow_drivers 0.1 0.4]} {
   log_cmd repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
 }
 log_cmd repair_timing -hold -setup_margin 0 -hold_margin 0.1 -verbose
+
+# area recovery
+# The repairs size cells up and buffer nets on estimated wires, and many of them keep ample slack on
+# the extracted ones. The last round sizes those down where the path keeps 0.1 ns of setup margin.
+# On run rel12's final layout this took 15,300 um2 (1.1% of the cell area). The recovery holds
+# neither slew nor load, and it lets paths through a resized cell fall under the margin (+0.024 ns
+# there), so a resized cell gets its size back when it then drives a pin within 10% of the slew
+# limit or 20% of the load limit, or an SRAM input near its limit, or lies on a path under 0.1 ns.
+proc eco_restore {inst sizes} {
+  set name [$inst getName]
+  if {![dict exists $sizes $name] || [$inst getMaster] eq [dict get $sizes $name]} { return 0 }
+  $inst swapMaster [dict get $sizes $name]
+  return 1
+}
+
+proc eco_restore_electrical {sizes} {
+  set_max_transition 2.25 [current_design]
+  set_max_capacitance 0.24 [current_design]
+  set names [concat [eco_violators] [eco_slow_macro_inputs]]
+  set_max_transition 100 [current_design]
+  set_max_capacitance 100 [current_design]
+  set restored 0
+  foreach name $names {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+    } else {
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set inst [$driver getInst]
+    }
+    incr restored [eco_restore $inst $sizes]
+  }
+  return $restored
+}
+
+proc eco_restore_critical {sizes margin} {
+  set restored 0
+  foreach path_end [sta::find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin] {
+    foreach pin [[$path_end path] pins] {
+      if {[$pin is_top_level_port]} continue
+      incr restored [eco_restore [[sta::sta_to_db_pin $pin] getInst] $sizes]
+    }
+  }
+  return $restored
+}
+
+if {$round == 2} {
+  set sizes [dict create]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} { dict set sizes [$inst getName] [$inst getMaster] }
+  }
+  set area_before [rsz::design_area]
+  log_cmd repair_timing -recover_power 100 -setup_margin 0.1 -verbose
+  puts [format "ECO: area recovery %.0f um2" [expr {($area_before - [rsz::design_area]) * 1e12}]]
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set electrical [eco_restore_electrical $sizes]
+    set critical [eco_restore_critical $sizes 0.1]
+    puts "ECO: $electrical cells sized back for slew or load, $critical for setup"
+    if {!$electrical && !$critical} break
+  }
+  puts [format "ECO: area recovery after the restore %.0f um2" [expr {($area_before - [rsz::design_area]) * 1e12}]]
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+}
 
 # Only new, resized and moved cells move in legalization.
 set locked {}
