@@ -113,18 +113,21 @@ scan-shift: chains
 	scripts/scan_shift.sh $(SCAN_DATABASE) $(CHAINS) $(CHECKS)/scan_shift
 
 # clock tree, routing and finishing, then post-route repair on extracted parasitics
-# (flow/eco.tcl) in two rounds: round 1 as the flow variant "eco" on the routed base layout, which
-# routes every net again, and round 2 as the variant "eco2" on round 1's layout, which routes only
-# the nets that it touches. The stock final report and GDS steps run on round 2's 6_1_fill.odb, and
-# its 6_final.odb and 6_final.gds are the signed-off layout. Each round is redone when its source
-# layout or the repair scripts are newer than its result; eco-stage restarts the repair from the
-# routed base layout, eco-round2 from round 1's. flow/eco_check.tcl reads each round's figures and
-# parasitics in a session of its own, and round 2 repairs on round 1's.
+# (flow/eco.tcl) in three rounds: round 1 as the flow variant "eco" on the routed base layout, which
+# routes every net again, round 2 as the variant "eco2" on round 1's layout and round 3, the area
+# recovery, as "eco3" on round 2's, which route only the nets that they touch. The stock final
+# report and GDS steps run on round 3's 6_1_fill.odb, and its 6_final.odb and 6_final.gds are the
+# signed-off layout. Each round is redone when its source layout or the repair scripts are newer
+# than its result; eco-stage restarts the repair from the routed base layout, eco-round2 from round
+# 1's. flow/eco_check.tcl reads each round's figures and parasitics in a session of its own, and
+# each later round works on the parasitics of the one before.
 ROUND1_RESULTS := $(WORK)/results/ihp-sg13g2/jacksnipe/eco
-ECO_RESULTS := $(WORK)/results/ihp-sg13g2/jacksnipe/eco2
-ECO_REPORTS := $(WORK)/reports/ihp-sg13g2/jacksnipe/eco2
+ROUND2_RESULTS := $(WORK)/results/ihp-sg13g2/jacksnipe/eco2
+ECO_RESULTS := $(WORK)/results/ihp-sg13g2/jacksnipe/eco3
+ECO_REPORTS := $(WORK)/reports/ihp-sg13g2/jacksnipe/eco3
 ROUND1 := $(ROUND1_RESULTS)/6_1_fill.odb
-ROUND2 := $(ECO_RESULTS)/6_1_fill.odb
+ROUND2 := $(ROUND2_RESULTS)/6_1_fill.odb
+ROUND3 := $(ECO_RESULTS)/6_1_fill.odb
 FINAL := $(ECO_RESULTS)/6_final.odb
 ECO_SCRIPTS := flow/eco.tcl flow/eco_parasitics.tcl flow/eco_check.tcl flow/macro_ties.tcl
 
@@ -146,18 +149,24 @@ $(ROUND1): $(RESULTS)/6_final.odb $(ECO_SCRIPTS)
 	cp $(ROUND1_RESULTS)/5_eco_source.sdc $(ROUND1_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_check.tcl RUN_LOG_NAME_STEM=6_0_eco_check
 
-$(ROUND2): $(ROUND1)
-	mkdir -p $(ECO_RESULTS)
-	rm -f $@
-	cp $(ROUND1) $(ECO_RESULTS)/5_eco_source.odb
-	cp $(ROUND1_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_eco_source.sdc
-	$(ORFS) FLOW_VARIANT=eco2 ECO_ROUND=2 ECO_PARASITICS=$(ROUND1_RESULTS)/6_check run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	test -f $@
-	cp $(ECO_RESULTS)/5_eco_source.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	$(ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(CURDIR)/flow/eco_check.tcl RUN_LOG_NAME_STEM=6_0_eco_check
+# round N + 1 on round N's layout
+ECO_ROUND = mkdir -p $(3) && \
+	rm -f $(3)/6_1_fill.odb && \
+	cp $(2)/6_1_fill.odb $(3)/5_eco_source.odb && \
+	cp $(2)/6_1_fill.sdc $(3)/5_eco_source.sdc && \
+	$(ORFS) FLOW_VARIANT=$(notdir $(3)) ECO_ROUND=$(1) ECO_PARASITICS=$(2)/6_check run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
+	test -f $(3)/6_1_fill.odb && \
+	cp $(3)/5_eco_source.sdc $(3)/6_1_fill.sdc && \
+	$(ORFS) FLOW_VARIANT=$(notdir $(3)) run RUN_SCRIPT=$(CURDIR)/flow/eco_check.tcl RUN_LOG_NAME_STEM=6_0_eco_check
 
-$(FINAL): $(ROUND2)
-	$(ORFS) FLOW_VARIANT=eco2 do-6_report do-gds
+$(ROUND2): $(ROUND1)
+	$(call ECO_ROUND,2,$(ROUND1_RESULTS),$(ROUND2_RESULTS))
+
+$(ROUND3): $(ROUND2)
+	$(call ECO_ROUND,3,$(ROUND2_RESULTS),$(ECO_RESULTS))
+
+$(FINAL): $(ROUND3)
+	$(ORFS) FLOW_VARIANT=eco3 do-6_report do-gds
 
 eco-stage:
 	rm -f $(ROUND1)

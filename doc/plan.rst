@@ -286,21 +286,23 @@ The chip taps each rail at five points along the length, at x = (2k + 1) L / 10.
 Post-route repair
 -----------------
 
-Placement and global-route parasitics under-read two kinds of wire: those from the logic to the SRAM data and BIST pins, which run up to 140 um around a macro to pins on its far edge, and the read-data wires from ``A_DOUT``. Run fp10's routed layout, judged by sign-off, missed the slew limit on 92 pins at the slow corner, 90 of them SRAM inputs, and the 64 fF ``A_DOUT`` load on 80 pins, and missed hold by up to 0.183 ns at SRAM BIST data pins, none of which the flow's estimates showed. The flow's last stage (``flow/eco.tcl``, run by ``make final``) therefore repairs the routed layout on extracted parasitics at both corners, in two rounds. Round 1 (flow variant ``eco``) reads the base flow's routed layout and routes every net again. Round 2 (flow variant ``eco2``) reads round 1's layout and routes only the nets that it changes. Its layout is the signed-off one.
+Placement and global-route parasitics under-read two kinds of wire: those from the logic to the SRAM data and BIST pins, which run up to 140 um around a macro to pins on its far edge, and the read-data wires from ``A_DOUT``. Run fp10's routed layout, judged by sign-off, missed the slew limit on 92 pins at the slow corner, 90 of them SRAM inputs, and the 64 fF ``A_DOUT`` load on 80 pins, and missed hold by up to 0.183 ns at SRAM BIST data pins, none of which the flow's estimates showed. The flow's last stage (``flow/eco.tcl``, run by ``make final``) therefore repairs the routed layout on extracted parasitics at both corners, in two rounds, and then recovers area in a third. Round 1 (flow variant ``eco``) reads the base flow's routed layout and routes every net again. Round 2 (flow variant ``eco2``) reads round 1's layout and routes only the nets that it changes. Round 3 (flow variant ``eco3``) reads round 2's layout, sizes cells down where timing allows and routes only the nets of the cells that it resizes. Its layout is the signed-off one.
 
-The parasitics are sign-off's: one extraction with the kit's rules, nominal resistance, and the capacitance scaled by 1.12 for the slow corner and 0.88 for the fast corner (``flow/eco_parasitics.tcl``). The kit's technology LEF gives Via3 no resistance, and the stage sets it to 20 ohms like the other lower vias, as sign-off does. On run fp13's layout these parasitics read the worst setup path and the worst hold pin exactly as sign-off did (-0.0828 ns and -0.0026 ns), where one nominal extraction for both corners had read the setup path 0.28 ns better. Round 1 extracts in its own session. Round 2 reads the files that ``flow/eco_check.tcl`` extracted from round 1's layout in a separate session, because the extraction reorders the wires in memory and the detailed router then stops on every wire that it did not route in that session (``DRT-1010``, "unsupported non-orthogonal wire"). For the same reason round 1 routes every net again. A net that the repair changes is timed on placement estimates, and every other net on the extracted parasitics.
+The parasitics are sign-off's: one extraction with the kit's rules, nominal resistance, and the capacitance scaled by 1.12 for the slow corner and 0.88 for the fast corner (``flow/eco_parasitics.tcl``). The kit's technology LEF gives Via3 no resistance, and the stage sets it to 20 ohms like the other lower vias, as sign-off does. On run fp13's layout these parasitics read the worst setup path and the worst hold pin exactly as sign-off did (-0.0828 ns and -0.0026 ns), where one nominal extraction for both corners had read the setup path 0.28 ns better. Round 1 extracts in its own session. Rounds 2 and 3 read the files that ``flow/eco_check.tcl`` extracted from the previous round's layout in a separate session, because the extraction reorders the wires in memory and the detailed router then stops on every wire that it did not route in that session (``DRT-1010``, "unsupported non-orthogonal wire"). For the same reason round 1 routes every net again. A net that the repair changes is timed on placement estimates, and every other net on the extracted parasitics.
 
-Each round makes these changes:
+Rounds 1 and 2 make these changes:
 
 - in round 1, the tie cell of every tied SRAM pin is moved beside its pin, outside the pin edge. Global placement had left about 160 of the 2,047 tie cells on the far side of their macro, so that their nets crossed it between the supply straps, and one such net ended as a Metal5 short with VDD (run fp13);
 - the TDO register's clock inverter is fed from the ``jtag_tck`` port net beside it, not from the end of the ``jtag_tck`` tree. TDO changes on the falling edge and has 0.8 ns after it at the specification's 18 ns budget (design review DR-14); the tree builder hung the inverter on a branch that runs 560 um east to the tree's root and back, which clocked the register 1.5 ns after the port against a mean of 1.07 ns at the other TAP registers, and run fp12's repaired layout missed the output by 0.110 ns. The paths into and out of the register are half-period paths of the 40 ns TCK period;
 - a register or clock-gate clock pin whose transition exceeds 0.13 ns at the slow corner (sign-off holds clock pins to 150 ps at the typical corner, about 0.185 ns at the slow one) gets a repeater halfway along its branch wire, one for each group of such pins on a net; in run fp12 they sat up to 245 um from a 16x buffer that also drove four leaf buffers;
-- every pin that misses a slew or load limit, every SRAM input whose transition comes within 20% of its slow-corner limit (sign-off also holds it to the typical corner's, 0.8 times that) or whose driver lies over 150 um away, and every SRAM data output with more than 70% of its 64 fF load limit or a load over 100 um away gets a buffer of its own beside it, and so does, in round 2, every register or gate output over 80% of its 300 fF load limit; an output drives only a buffer at the output, which takes over its loads. A rerouted net can detour: in run fp13, a scan connection came out 575 um longer and an ``A_DOUT`` net 217 um long came out over its limit;
+- every pin that misses a slew or load limit, every SRAM input whose transition comes within 20% of its slow-corner limit (sign-off also holds it to the typical corner's, 0.8 times that) or whose driver lies over 150 um away, and every SRAM data output with more than 70% of its 64 fF load limit or a load over 100 um away gets a buffer of its own beside it, and so does, in round 2, every register or gate output over 80% of its 300 fF load limit; an output drives only a 4x buffer at the output, which takes over its loads, and an input pin gets a 1x buffer, which drives that pin alone. A rerouted net can detour: in run fp13, a scan connection came out 575 um longer and an ``A_DOUT`` net 217 um long came out over its limit;
 - ``repair_design`` with 20% margin on load and 10% on slew, then setup repair with 0.1 ns of margin and every cell size free. A driver on a path still under the setup margin whose output transition exceeds 0.4 ns then gets a buffer at its output, and setup repair runs again; the kit has no larger NAND3, and the repair's own buffering failed on such drivers (``RSZ-0075``). Then hold repair with 0.1 ns of margin at both corners. Rerouting every net cost up to 0.07 ns against the stage's own figures in run fp12;
 - legalization of the new, resized and moved cells only, with every other cell locked;
-- incremental global route for the changed nets, then detailed routing (round 1: every net; round 2: the changed nets), antenna repair (up to four rounds, diodes for nets within 20% of a limit), then the router's remaining violations: the nets in them are routed again from scratch, twice at most, and the stage stops with an error if any violation remains. Then fill, and the database written before any further extraction, which drops the router's patch shapes.
+- incremental global route for the changed nets, then detailed routing (round 1: every net; rounds 2 and 3: the changed nets), antenna repair (up to four rounds, diodes for nets within 20% of a limit), then the router's remaining violations: the nets in them are routed again from scratch, twice at most, and the stage stops with an error if any violation remains. Then fill, and the database written before any further extraction, which drops the router's patch shapes.
 
-``flow/eco_check.tcl`` then reads each round's layout in a new session with the same parasitics and reports its slack and electrical misses. On run fp14 its figures equalled sign-off's to the picosecond (-0.1334 ns after round 1, -0.0678 ns after round 2). The stock final report and GDS steps run on round 2's layout.
+Round 3 recovers the area that the repairs spent on cells that kept ample slack once extracted. With every net on round 2's extracted parasitics it sizes cells down where the path keeps 0.1 ns of setup margin (``repair_timing -recover_power``). The recovery holds neither slew nor load and lets some paths through a resized cell fall under the margin, so a resized cell gets its size back when it then drives a pin within 10% of its slew limit or 20% of its load limit, feeds an SRAM input whose transition comes within 20% of the limit, or lies on a path under 0.1 ns. Then come legalization and routing as above. Round 2's own session cannot do this, because there the nets that it repaired carry placement estimates: a resize on the scan enable tree re-estimated its 0.4 pF net 0.8 ns slower, and the recovery stopped after 1,100 um2 (run ``rel12``'s round-1 layout). Rounds 1 and 2 buffer single SRAM input pins with the 1x buffer, where release 1.2 had put 554 4x buffers.
+
+``flow/eco_check.tcl`` then reads each round's layout in a new session with the same parasitics and reports its slack and electrical misses. On run fp14 its figures equalled sign-off's to the picosecond (-0.1334 ns after round 1, -0.0678 ns after round 2). The stock final report and GDS steps run on round 3's layout.
 
 Revision 2
 ----------

@@ -5,7 +5,8 @@
 # estimates under-read the long wires at the SRAM data pins and on the FFT datapath, so the last
 # misses of a routed layout show only here. Only new, resized and moved cells move. Round 1 reads
 # the base flow's layout and routes every net again; round 2 (ECO_ROUND = 2) reads round 1's
-# layout and routes only the nets that it touches. Writes 6_1_fill.odb of its flow variant.
+# layout and routes only the nets that it touches. Round 3 recovers area on round 2's layout and
+# repairs nothing. Writes 6_1_fill.odb of its flow variant.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_source.odb 5_eco_source.sdc
 set_dont_use $::env(DONT_USE_CELLS)
@@ -253,7 +254,9 @@ proc eco_clock_repeaters {buffer limit} {
   }
   return $count
 }
-puts "ECO: [eco_clock_repeaters sg13g2_buf_8 0.13] clock repeaters"
+if {$round < 3} {
+  puts "ECO: [eco_clock_repeaters sg13g2_buf_8 0.13] clock repeaters"
+}
 
 # SRAM data outputs whose load exceeds 70% of the 64 fF limit with the extracted wires, or whose
 # farthest load lies over 100 um from the pin. Rerouting every net (below) moves loads by several
@@ -307,7 +310,10 @@ proc eco_far_macro_inputs {distance} {
   return $pins
 }
 
-set extra [concat [eco_loaded_macro_outputs 44.8e-15 100.0] [eco_far_macro_inputs 150.0]]
+set extra {}
+if {$round < 3} {
+  set extra [concat [eco_loaded_macro_outputs 44.8e-15 100.0] [eco_far_macro_inputs 150.0]]
+}
 
 # Round 2 keeps every route that it does not touch, so a register or gate output over 80% of its
 # 300 fF load limit gets a buffer as well (round 1 routes every net again, which moves such loads
@@ -326,21 +332,27 @@ proc eco_loaded_gate_outputs {limit} {
   set_max_capacitance 100 [current_design]
   return $pins
 }
-if {[env_var_exists_and_non_empty ECO_PARASITICS]} {
+if {$round == 2} {
   set extra [concat $extra [eco_loaded_gate_outputs 0.24]]
 }
-puts "ECO: [eco_buffer_pins sg13g2_buf_4 sg13g2_buf_1 $extra] buffers at pins that miss or near a slew or load limit, or lie far from their net"
+if {$round < 3} {
+  puts "ECO: [eco_buffer_pins sg13g2_buf_4 sg13g2_buf_1 $extra] buffers at pins that miss or near a slew or load limit, or lie far from their net"
+}
 
 # Slew, load and fanout with 20% margin on load and 10% on slew. Rerouting moves loads by several
 # fF: in run fp14 a register output that round 1 left under the 300 fF limit came out at 305.6 fF,
 # and one that round 2 left came out at 300.1 fF.
-log_cmd repair_design -verbose -match_cell_footprint -cap_margin 20 -slew_margin 10
+if {$round < 3} {
+  log_cmd repair_design -verbose -match_cell_footprint -cap_margin 20 -slew_margin 10
+}
 
 # Setup with 0.1 ns of margin and every cell size free, then hold with 0.1 ns at both corners.
 # Rerouting every net costs up to 0.07 ns against this session's figures: run fp12's repair, at
 # margins of 0 and 0.05 ns with footprint-matched sizing only, left setup at -0.118 ns and hold at
 # -0.020 ns in sign-off.
-log_cmd repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+if {$round < 3} {
+  log_cmd repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+}
 
 # Drivers on paths still under the setup margin whose output transition exceeds 0.4 ns get a buffer
 # at the output. The repair's own buffering failed on them (RSZ-0075), and the kit has no larger
@@ -373,23 +385,28 @@ proc eco_buffer_slow_drivers {margin limit} {
   }
   return $count
 }
-if {[eco_buffer_slow_drivers 0.1 0.4]} {
+if {$round < 3 && [eco_buffer_slow_drivers 0.1 0.4]} {
   log_cmd repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
 }
-log_cmd repair_timing -hold -setup_margin 0 -hold_margin 0.1 -verbose
+if {$round < 3} {
+  log_cmd repair_timing -hold -setup_margin 0 -hold_margin 0.1 -verbose
+}
 
 # area recovery
 # The repairs size cells up and buffer nets on estimated wires, and many of them keep ample slack on
-# the extracted ones. The last round sizes those down where the path keeps 0.1 ns of setup margin.
-# On run rel12's final layout this took 15,300 um2 (1.1% of the cell area). The recovery holds
-# neither slew nor load, and it lets paths through a resized cell fall under the margin (+0.024 ns
-# there), so a resized cell gets its size back when it then drives a pin within 10% of the slew
-# limit or 20% of the load limit, or an SRAM input near its limit, or lies on a path under 0.1 ns.
-proc eco_restore {inst sizes} {
-  set name [$inst getName]
-  if {![dict exists $sizes $name] || [$inst getMaster] eq [dict get $sizes $name]} { return 0 }
-  $inst swapMaster [dict get $sizes $name]
-  return 1
+# the extracted ones. Round 3 sizes those down where the path keeps 0.1 ns of setup margin, with
+# every net on round 2's extracted parasitics. In round 2's own session, where the repaired nets
+# have placement estimates, a resize on the scan enable tree re-estimated its 0.4 pF net at -0.753
+# ns and the recovery stopped after 1,100 um2. The recovery holds neither slew nor load, and it lets
+# some paths through a resized cell fall under the margin, so a resized cell gets its size back when
+# it then drives a pin within 10% of the slew limit or 20% of the load limit, or an SRAM input near
+# its limit, or lies on a path under 0.1 ns.
+proc eco_restore {instance sizes} {
+  set name [[sta::sta_to_db_inst $instance] getName]
+  if {![dict exists $sizes $name]} { return 0 }
+  set master [dict get $sizes $name]
+  if {[get_property $instance ref_name] eq $master} { return 0 }
+  return [replace_cell $instance $master]
 }
 
 proc eco_restore_electrical {sizes} {
@@ -402,15 +419,15 @@ proc eco_restore_electrical {sizes} {
   foreach name $names {
     set pin [get_pins -quiet $name]
     if {$pin eq ""} continue
-    set iterm [sta::sta_to_db_pin $pin]
-    if {[$iterm isOutputSignal]} {
-      set inst [$iterm getInst]
-    } else {
-      set driver [[$iterm getNet] getFirstOutput]
-      if {$driver eq "NULL"} continue
-      set inst [$driver getInst]
+    if {[get_property $pin direction] ne "output"} {
+      set driver ""
+      foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
+        if {[get_property $other direction] eq "output"} { set driver $other }
+      }
+      if {$driver eq ""} continue
+      set pin $driver
     }
-    incr restored [eco_restore $inst $sizes]
+    incr restored [eco_restore [get_cells -of_objects $pin] $sizes]
   }
   return $restored
 }
@@ -420,16 +437,16 @@ proc eco_restore_critical {sizes margin} {
   foreach path_end [sta::find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin] {
     foreach pin [[$path_end path] pins] {
       if {[$pin is_top_level_port]} continue
-      incr restored [eco_restore [[sta::sta_to_db_pin $pin] getInst] $sizes]
+      incr restored [eco_restore [get_cells -of_objects $pin] $sizes]
     }
   }
   return $restored
 }
 
-if {$round == 2} {
+if {$round == 3} {
   set sizes [dict create]
   foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} { dict set sizes [$inst getName] [$inst getMaster] }
+    if {![[$inst getMaster] isBlock]} { dict set sizes [$inst getName] [[$inst getMaster] getName] }
   }
   set area_before [rsz::design_area]
   log_cmd repair_timing -recover_power 100 -setup_margin 0.1 -verbose
@@ -441,8 +458,7 @@ if {$round == 2} {
     if {!$electrical && !$critical} break
   }
   puts [format "ECO: area recovery after the restore %.0f um2" [expr {($area_before - [rsz::design_area]) * 1e12}]]
-  report_worst_slack -max -digits 3
-  report_worst_slack -min -digits 3
+  eco_report "after area recovery"
 }
 
 # Only new, resized and moved cells move in legalization.

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/jacksnipe/results/ihp-sg13g2/jacksnipe/base/1_2_yosys.v"
-odb = "build/jacksnipe/results/ihp-sg13g2/jacksnipe/eco2/6_final.odb"
-gds = "build/jacksnipe/results/ihp-sg13g2/jacksnipe/eco2/6_final.gds"
+odb = "build/jacksnipe/results/ihp-sg13g2/jacksnipe/eco3/6_final.odb"
+gds = "build/jacksnipe/results/ihp-sg13g2/jacksnipe/eco3/6_final.gds"
 
 # memory BIST with a faulty SRAM model, which stands for the kit's in this bench
 [[extra_bench]]

@@ -90,7 +90,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the model's self-c
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | utilization, outline, halos, pin edges, macro orientation, scan flops and layers |
 | `make check-chains`, `make chains`, `make scan-shift` | chain check, chain definition and scan shift simulation of the placed (or `SCAN_DATABASE`) design |
-| `make final` | clock tree, routing, fill and GDS, then the post-route repair on sign-off's corner parasitics in two rounds (`flow/eco.tcl`, flow variants `eco` and `eco2`; round 2's GDS is the signed-off layout), and the clock report of each corner |
+| `make final` | clock tree, routing, fill and GDS, then the post-route repair on sign-off's corner parasitics in two rounds and the area recovery in a third (`flow/eco.tcl`, flow variants `eco`, `eco2` and `eco3`; round 3's GDS is the signed-off layout), and the clock report of each corner |
 | `make eco-stage` | the post-route repair alone, again from the routed base layout; `make eco-round2` repeats round 2 from round 1's layout. Otherwise `make final` redoes a round only when its source layout or a repair script is newer than its result |
 | `make signoff` | `make final`, then the whole `signoff run` and the project's own checks on the final layout (`make own-checks`): hold-cell area and supply taps, four-state reset simulation, BIST power against the workload, BIST fault testbench on the final netlist, floorplan check, chain check and scan shift simulation |
 | `make views` | hand-off views of the final layout in `build/jacksnipe/handoff/` (`doc/integration.rst` lists them), each read back in OpenROAD or OpenSTA |
