@@ -443,13 +443,17 @@ proc eco_restore_critical {sizes margin} {
   return $restored
 }
 
+# The delay cells are barred, which the recovery otherwise takes for small buffers: in a trial on run
+# rel12's layout a 1.4 ns sg13g2_dlygate4sd3_1 took the place of an 8x buffer on an FFT path, which
+# then missed setup by 0.040 ns.
 if {$round == 3} {
   set sizes [dict create]
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} { dict set sizes [$inst getName] [[$inst getMaster] getName] }
   }
+  set_dont_use [get_lib_cells */sg13g2_dlygate*]
   set area_before [rsz::design_area]
-  log_cmd repair_timing -recover_power 100 -setup_margin 0.1 -verbose
+  log_cmd repair_timing -recover_power 100 -setup_margin 0.1 -skip_buffer_removal -verbose
   puts [format "ECO: area recovery %.0f um2" [expr {($area_before - [rsz::design_area]) * 1e12}]]
   for {set pass 0} {$pass < 4} {incr pass} {
     set electrical [eco_restore_electrical $sizes]
