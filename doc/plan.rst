@@ -295,12 +295,12 @@ Rounds 1 and 2 make these changes:
 - in round 1, the tie cell of every tied SRAM pin is moved beside its pin, outside the pin edge. Global placement had left about 160 of the 2,047 tie cells on the far side of their macro, so that their nets crossed it between the supply straps, and one such net ended as a Metal5 short with VDD (run fp13);
 - the TDO register's clock inverter is fed from the ``jtag_tck`` port net beside it, not from the end of the ``jtag_tck`` tree. TDO changes on the falling edge and has 0.8 ns after it at the specification's 18 ns budget (design review DR-14); the tree builder hung the inverter on a branch that runs 560 um east to the tree's root and back, which clocked the register 1.5 ns after the port against a mean of 1.07 ns at the other TAP registers, and run fp12's repaired layout missed the output by 0.110 ns. The paths into and out of the register are half-period paths of the 40 ns TCK period;
 - a register or clock-gate clock pin whose transition exceeds 0.13 ns at the slow corner (sign-off holds clock pins to 150 ps at the typical corner, about 0.185 ns at the slow one) gets a repeater halfway along its branch wire, one for each group of such pins on a net; in run fp12 they sat up to 245 um from a 16x buffer that also drove four leaf buffers;
-- every pin that misses a slew or load limit, every SRAM input whose transition comes within 20% of its slow-corner limit (sign-off also holds it to the typical corner's, 0.8 times that) or whose driver lies over 150 um away, and every SRAM data output with more than 70% of its 64 fF load limit or a load over 100 um away gets a buffer of its own beside it, and so does, in round 2, every register or gate output over 80% of its 300 fF load limit; an output drives only a 4x buffer at the output, which takes over its loads, and an input pin gets a 1x buffer, which drives that pin alone. A rerouted net can detour: in run fp13, a scan connection came out 575 um longer and an ``A_DOUT`` net 217 um long came out over its limit;
+- every pin that misses a slew or load limit, every SRAM input whose transition comes within 20% of its slow-corner limit (sign-off also holds it to the typical corner's, 0.8 times that) or whose driver lies over 150 um away, and every SRAM data output with more than 70% of its 64 fF load limit or a load over 100 um away gets a buffer of its own beside it, and so does, in round 2, every register or gate output over 80% of its 300 fF load limit; an output drives only a buffer at the output, which takes over its loads. A rerouted net can detour: in run fp13, a scan connection came out 575 um longer and an ``A_DOUT`` net 217 um long came out over its limit;
 - ``repair_design`` with 20% margin on load and 10% on slew, then setup repair with 0.1 ns of margin and every cell size free. A driver on a path still under the setup margin whose output transition exceeds 0.4 ns then gets a buffer at its output, and setup repair runs again; the kit has no larger NAND3, and the repair's own buffering failed on such drivers (``RSZ-0075``). Then hold repair with 0.1 ns of margin at both corners. Rerouting every net cost up to 0.07 ns against the stage's own figures in run fp12;
 - legalization of the new, resized and moved cells only, with every other cell locked;
 - incremental global route for the changed nets, then detailed routing (round 1: every net; rounds 2 and 3: the changed nets), antenna repair (up to four rounds, diodes for nets within 20% of a limit), then the router's remaining violations: the nets in them are routed again from scratch, twice at most, and the stage stops with an error if any violation remains. Then fill, and the database written before any further extraction, which drops the router's patch shapes.
 
-Round 3 recovers the area that the repairs spent on cells that kept ample slack once extracted. With every net on round 2's extracted parasitics it sizes cells down where the path keeps 0.1 ns of setup margin (``repair_timing -recover_power``). The recovery holds neither slew nor load and lets some paths through a resized cell fall under the margin, so a resized cell gets its size back when it then drives a pin within 10% of its slew limit or 20% of its load limit, feeds an SRAM input whose transition comes within 20% of the limit, or lies on a path under 0.1 ns. Then come legalization and routing as above. Round 2's own session cannot do this, because there the nets that it repaired carry placement estimates: a resize on the scan enable tree re-estimated its 0.4 pF net 0.8 ns slower, and the recovery stopped after 1,100 um2 (run ``rel12``'s round-1 layout). Rounds 1 and 2 buffer single SRAM input pins with the 1x buffer, where release 1.2 had put 554 4x buffers.
+Round 3 recovers the area that the repairs spent on cells that kept ample slack once extracted. With every net on round 2's extracted parasitics it sizes cells down where the path keeps 0.1 ns of setup margin (``repair_timing -recover_power``), with no buffer removed and the delay cells barred, which it otherwise takes for small buffers (a 1.4 ns ``sg13g2_dlygate4sd3_1`` in place of an 8x buffer cost an FFT path 0.040 ns in trial ``rec2``, ``runs/rel13.rst``). The recovery holds neither slew nor load and lets some paths through a resized cell fall under the margin, so a resized cell gets its size back when it then drives a pin within 10% of its slew limit or 20% of its load limit, feeds an SRAM input whose transition comes within 20% of the limit, or lies on a path under 0.1 ns. Then come legalization and routing as above. Round 2's own session cannot do this, because there the nets that it repaired carry placement estimates: a resize on the scan enable tree re-estimated its 0.4 pF net 0.8 ns slower, and the recovery stopped after 1,100 um2 (trial ``rec1`` on run ``rel12``'s round-1 layout).
 
 ``flow/eco_check.tcl`` then reads each round's layout in a new session with the same parasitics and reports its slack and electrical misses. On run fp14 its figures equalled sign-off's to the picosecond (-0.1334 ns after round 1, -0.0678 ns after round 2). The stock final report and GDS steps run on round 3's layout.
 

@@ -70,9 +70,7 @@ global_route -start_incremental
 # the SRAM data-pin slews and A_DOUT loads as they were. So every pin that misses a slew or load
 # limit with the extracted wires gets a buffer of its own beside it: a load pin that sees too slow a
 # transition is driven by a buffer at the pin, and an output with too much load, or too slow a
-# transition of its own, drives only a buffer at the output, which takes over all its loads. A
-# buffer at a load pin drives that pin alone from beside it, so the smallest buffer serves there (the
-# 4x buffer of run rel12 put 554 such buffers at 14.5 um2 each).
+# transition of its own, drives only a buffer at the output, which takes over all its loads.
 proc eco_violators {} {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
@@ -104,7 +102,7 @@ proc eco_slow_macro_inputs {} {
   return $pins
 }
 
-proc eco_buffer_pins {output_buffer pin_buffer extra} {
+proc eco_buffer_pins {buffer extra} {
   set block [ord::get_db_block]
   set count 0
   set done {}
@@ -131,10 +129,8 @@ proc eco_buffer_pins {output_buffer pin_buffer extra} {
         if {[get_property $load direction] eq "input"} { lappend loads $load }
       }
       if {![llength $loads]} continue
-      set buffer $output_buffer
     } else {
       set loads [list $pin]
-      set buffer $pin_buffer
     }
     insert_buffer -buffer_cell $buffer -load_pins $loads -buffer_name eco_buffer_$count \
       -net_name eco_net_$count -location [list $x $y]
@@ -336,7 +332,7 @@ if {$round == 2} {
   set extra [concat $extra [eco_loaded_gate_outputs 0.24]]
 }
 if {$round < 3} {
-  puts "ECO: [eco_buffer_pins sg13g2_buf_4 sg13g2_buf_1 $extra] buffers at pins that miss or near a slew or load limit, or lie far from their net"
+  puts "ECO: [eco_buffer_pins sg13g2_buf_4 $extra] buffers at pins that miss or near a slew or load limit, or lie far from their net"
 }
 
 # Slew, load and fanout with 20% margin on load and 10% on slew. Rerouting moves loads by several
