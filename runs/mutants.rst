@@ -28,3 +28,8 @@ Release 1.2
 -----------
 
 The release run on release 1.2's layout (``signoff run --release`` at commit ``30f71d4``) counts the design's own testbench alone and leaves six survivors, the same six kinds as above: 10 and 26 (the two registers of the FFT arithmetic without reset), 90 (``u_notch_0.phase[8]``), 101 (``u_mbist.element[1]``), and 27 and 106, which invert a BIST activity flag (``ola_bank_2.active`` at its clock gate, ``in_bank_1.gen_relay.active_relay``) and are caught only by the BIST fault testbench. That is 27 of 30 caught, and 17 of 20 in control logic, and 28 and 18 with the BIST fault testbench in the whole run. The first draw on the new crossing RTL, before the reset sweeps were in the bench, also left mutant 24, the scan select of the core-side far-reset synchronizer of the BIST crossing inverted, which hands the TAP's reset to the core's side straight from its net. The ``reset_all`` run's sweep of ``jtag_trst_n`` over a BIST start catches it ("BIST did not start though jtag_trst_n fell after clk edge 3").
+
+Release 1.3
+-----------
+
+The release run on release 1.3's layout (``signoff run --release``, run ``rel13``) draws the same mutants and leaves the same six survivors: 10, 26 and 27 of all, and 90, 101 and 106 of control logic. The scan-mode reset run added to the passthrough run catches none of them.

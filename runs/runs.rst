@@ -49,4 +49,5 @@ rec2       round 3, sign-off -0.040   -0.040       +0.089    n/a        0 (0) 1,
 rec3       round 3 recovery  n/a      n/a          n/a       n/a        n/a   n/a          ``rel13.rst``
 rec4       round 3, sign-off +0.058   0.0          +0.087    n/a        0 (0) 1,421,278    ``rel13.rst``
 rel13 try1 round 1 check     -0.172   -2.145       +0.051    n/a        n/a   n/a          ``rel13.rst``
+rel13      GDS, sign-off     +0.058   0.0          +0.087    0          0 (0) 1,421,278    ``rel13.rst``
 ========== ================= ======== ============ ========= ========== ===== ============ ====================

@@ -1,20 +1,20 @@
 name,figure,value
 jacksnipe,bench_latency_cycles,2251
 jacksnipe,bench_output_interval_cycles,6
-jacksnipe,cell_area_um2,1.43813e+06
+jacksnipe,cell_area_um2,1.42128e+06
 jacksnipe,core_area_um2,4.13521e+06
 jacksnipe,die_area_um2,4.21858e+06
 jacksnipe,excepted_endpoints,45448
 jacksnipe,exceptions,39
-jacksnipe,hold_slack_ns,0.09788
+jacksnipe,hold_slack_ns,0.087395
 jacksnipe,latency_spread_cycles,0
 jacksnipe,max_delays_ns,116.944
 jacksnipe,period_ns,6.944
-jacksnipe,power_mw,170.486
-jacksnipe,setup_slack_ns,0.13587
+jacksnipe,power_mw,169.389
+jacksnipe,setup_slack_ns,0.057566
 jacksnipe,synth_cells,75831
 jacksnipe,timed_endpoints,121288
-jacksnipe,wire_length_um,5.5419e+06
+jacksnipe,wire_length_um,5.52933e+06
 jacksnipe_rev2,bench_latency_cycles,2251
 jacksnipe_rev2,bench_output_interval_cycles,6
 jacksnipe_rev2,cell_area_um2,1.42943e+06
