@@ -26,7 +26,7 @@ The plan was reviewed against the statement of work before design work began, by
      - After ``rst_n`` the first inverse frame adds an unwritten overlap-add tail and a stale input bank into the first 128 outputs, which differ from run to run.
      - serious
      - An empty flag for every input and overlap-add bank, set by reset and at the end of BIST and cleared by the first complete write, makes reads return zero. ``out_valid`` first rises one latency after the first accepted sample.
-     - bench reset runs check the first outputs after reset against the model; gate simulation of every bench run on the synthesized and final netlists from random and all-ones starts (sign-off ``gatesim``, run ``rel12``)
+     - bench reset runs check the first outputs after reset against the model; gate simulation of every bench run on the synthesized and final netlists from random and all-ones starts (sign-off ``gatesim``, run ``rel13``)
    * - DR-4
      - A packet with hop count 0 is executed by its target and again by every node after it; after a ring reset released mid-packet the node reads a data byte as a header.
      - serious
@@ -76,7 +76,7 @@ The plan was reviewed against the statement of work before design work began, by
      - The TAP's falling-edge flops swallow a shift cycle behind a rising-edge flop in a chain.
      - minor
      - They head their chain segment, and the chain definition counts them.
-     - scan shift simulation through all eight chains of the final netlist (``make scan-shift``, run ``rel12``)
+     - scan shift simulation through all eight chains of the final netlist (``make scan-shift``, run ``rel13``)
    * - DR-14
      - ``jtag_tdo`` at 18 ns leaves 0.8 ns after the falling edge.
      - minor
@@ -106,7 +106,7 @@ The plan was reviewed against the statement of work before design work began, by
      - The power was estimated at 80 mW against about 90 mW.
      - minor
      - At least 24 um of Metal5 per rail.
-     - sign-off ``ir`` with the five taps per rail as sources, run ``rel12``: 0.77% at 1.25 times the workload's power
+     - sign-off ``ir`` with the five taps per rail as sources, run ``rel13``: 0.77% at 1.25 times the workload's power
    * - DR-20
      - The ring has no backpressure, and the crossing round trip is about four ring cycles.
      - minor
@@ -151,9 +151,9 @@ The plan was reviewed against the statement of work before design work began, by
      - A flag in column D driving the configuration registers in the west zone needs a net of over 3,000 um (about 520 fF against 300 fF), with no repair planned.
      - serious
      - The input flag keeps every new net in the west zone, and the post-route repair covers the layout.
-     - sign-off electrical and slack of revision 2 at the slow and fast corners (run ``rel12``)
+     - sign-off electrical and slack of revision 2 at the slow and fast corners (run ``rel13``)
    * - E-6
      - The version change alters IDCODE bits 28 and 29, and synthesis folded both constants into the capture logic.
      - minor
      - Synthesis of revision 2's sources builds both cones.
-     - gate simulation of every bench run on revision 2's final netlist reads 0x25A17001 (run ``rel12``)
+     - gate simulation of every bench run on revision 2's final netlist reads 0x25A17001 (run ``rel13``)

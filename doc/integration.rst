@@ -55,7 +55,7 @@ Supply
 
 The supply pins ``VDD`` and ``VSS`` are TopMetal1 straps across the block's width. Signals use Metal2 to TopMetal1, and TopMetal2 is left to the chip. The chip must tap each rail at five points along the length, at x = (2k + 1) L / 10 for k = 0 to 4, where L is the block length (4,592.70 um), from TopMetal2 down to the nearest TopMetal1 strap of that rail.
 
-The block's static IR drop, with those five taps as ideal sources and 1.25 times the full-load workload's power, is 0.77% of the supply (9.3 mV) in run ``rel12``. The chip's grid, from its bumps to the five taps, therefore has 1.23% of the supply (14.7 mV) left of the 2% that the specification allows per rail.
+The block's static IR drop, with those five taps as ideal sources and 1.25 times the full-load workload's power, is 0.77% of the supply (9.2 mV) in run ``rel13``. The chip's grid, from its bumps to the five taps, therefore has 1.23% of the supply (14.8 mV) left of the 2% that the specification allows per rail.
 
 Clocks and resets
 -----------------
@@ -87,7 +87,7 @@ Ports                                   Clock          Budget               Neig
 ``scan_*``                              test clock     18 ns of 40 ns       tester
 ======================================= ============== ==================== ========================================
 
-Each budget is measured from the mean arrival of its clock at the block's registers, not from the clock pin. In run ``rel12`` at the slow corner that arrival is 3.57 ns after the ``clk`` pin, 1.00 ns after ``ring_clk`` and 1.07 ns after ``jtag_tck`` (sign-off's clock figures). The neighbour's path must fit in the rest of the period. The resets are bounded by one period of their own clock (``set_max_delay``) and have no hold requirement.
+Each budget is measured from the mean arrival of its clock at the block's registers, not from the clock pin. In run ``rel13`` at the slow corner that arrival is 3.57 ns after the ``clk`` pin, 1.00 ns after ``ring_clk`` and 1.07 ns after ``jtag_tck`` (sign-off's clock figures). The neighbour's path must fit in the rest of the period. The resets are bounded by one period of their own clock (``set_max_delay``) and have no hold requirement.
 
 Scan
 ----

@@ -2,11 +2,13 @@
 
 Jacksnipe-AJ is the interference mitigation unit of one band of a multi-frequency GNSS receiver. It takes 12-bit complex samples at 24 Msps, removes swept jammers with two chirp trackers, narrowband tones with two adaptive notch sections and the remaining narrowband power with a 256-point FFT excision stage, and sends the cleaned samples on at the same rate with a constant latency. It is built in IHP SG13G2 at 144 MHz with fifteen 64x64 SRAMs, full scan and memory BIST through an IEEE 1149.1 TAP.
 
-![routed layout of run rel12: standard cells in grey, SRAMs in green, Metal5 and TopMetal1 supply straps in blue and orange](runs/layout.png)
+![routed layout of run rel13: standard cells in grey, SRAMs in green, Metal5 and TopMetal1 supply straps in blue and orange](runs/layout.png)
 
 ## Status
 
-Release 1.2 is revision 2 laid out from its sources, with resets that no longer cut a transfer between clock domains: commit `30f71d4` with the layout of run `rel12`. It is not signed off, because the project's floorplan check finds 53.09% utilization against the target of 52% within one point (`signoff/pending`). Revision 2 adds `STATUS.INPUT_CLIPPED` and the IDCODE version 2 (0x25A17001) to revision 1 (`doc/plan.rst`, section Revision 2). In releases 1.0 and 1.1 a reset of one domain could change a crossing's strobe or answer between two edges of the other domain's clock. Now each side of a crossing takes the other domain's reset at an edge of its own clock, the core's side leaves reset only after the far side has cleared, and the BIST results survive a core reset (`doc/plan.rst`, section Domain crossings; design review row R2-3). Run `rel12` built the layout with `make NUM_CORES=8 signoff` in a fresh clone, from synthesis to the GDS of the post-route repair's second round. The whole `signoff run signoff/jacksnipe.toml --record` on that layout ended SIGNOFF PASS (29 passed), and `signoff run signoff/jacksnipe.toml --release` on it ended SIGNOFF PASS (30 passed). Every other own check passed. `runs/rel12.rst` describes the run.
+Release 1.3 is signed off: commit `0f4ca00` with the layout of run `rel13`. Run `rel13` is `make NUM_CORES=8 signoff` in a fresh clone with an empty `build/`. Its first invocation built synthesis to the routed base layout and stopped in the post-route repair (round 2, `GRT-0703`); the clone was then moved to `0f4ca00`, and the second invocation redid the repair from round 1, because its script had changed, and ran the whole `signoff run`, which ended SIGNOFF PASS (29 passed), and every own check, which passed. The release keeps revision 2's function and release 1.2's crossings, and adds an area recovery after the post-route repair (`doc/plan.rst`, section Post-route repair), which brings utilization from 53.09% to 52.7%. The crossing assertions now hold outside scan mode, where every reset acts at once in every domain. `runs/rel13.rst` describes the run, the trials before it and each move of the clone.
+
+Release 1.2 (commit `30f71d4`, run `rel12`) was the same design at 53.09% utilization and is not signed off. Revision 2 adds `STATUS.INPUT_CLIPPED` and the IDCODE version 2 (0x25A17001) to revision 1 (`doc/plan.rst`, section Revision 2). Since release 1.2 each side of a crossing takes the other domain's reset at an edge of its own clock, the core's side leaves reset only after the far side has cleared, and the BIST results survive a core reset (`doc/plan.rst`, section Domain crossings; design review row R2-3).
 
 Release 1.1 (commit `20b7794`, run `rel11`) made revision 2 as an ECO on release 1.0's layout, and release 1.0 (commit `4fec1fd`, run `rel1`) is revision 1. The ECO's patch and edit (`eco/`), its stage (`flow/rev2_eco.tcl`), the edit's generator (`scripts/eco_edit.py`) and its sign-off configuration (`signoff/jacksnipe_rev2.toml`) are outside the build and CI. `make signoff` at commit `20b7794` runs them.
 
@@ -14,26 +16,26 @@ The block is one level, so flat timing across a hierarchy does not apply.
 
 ## Targets
 
-The figures are from run `rel12`: its whole `signoff run --record` and the project's own checks on its final layout. Timing is sign-off's, with extracted parasitics and 5% OCV, and each mode's setup and hold figure is the worst of the slow, typical and fast corners. `make views` was not run on this layout.
+The figures are from run `rel13`: the whole `signoff run` of its `make signoff` and the project's own checks on its final layout. Timing is sign-off's, with extracted parasitics and 5% OCV, and each mode's setup and hold figure is the worst of the slow, typical and fast corners. `make views` wrote and read back every hand-off view of this layout.
 
-| Target | Specification | Release 1.2 (run `rel12`) | Shown by |
+| Target | Specification | Release 1.3 (run `rel13`) | Shown by |
 |---|---|---|---|
-| Core clock | 144 MHz (6.944 ns), setup uncertainty 0.2 ns | setup +0.136 ns in func and mbist (slow corner) | `signoff` slack |
-| Ring clock and TCK | 20 MHz (50 ns) and 25 MHz (40 ns), 3% uncertainty | met in every mode; crossings bounded at one core period; `jtag_tdo` +1.274 ns, the worst TAP path | `signoff` slack |
+| Core clock | 144 MHz (6.944 ns), setup uncertainty 0.2 ns | setup +0.058 ns in func and mbist (slow corner) | `signoff` slack |
+| Ring clock and TCK | 20 MHz (50 ns) and 25 MHz (40 ns), 3% uncertainty | met in every mode; crossings bounded at one core period; `jtag_tdo` +1.035 ns (fast corner), the worst TAP path | `signoff` slack |
 | Clock relation | all mutually asynchronous | every crossing through a synchronizer, a qualified hold or a listed reset path, none unlisted in func, capture or mbist | `signoff` crossings |
-| Hold | 50 ps uncertainty, slow and fast corners | +0.098 ns fast, +0.151 ns typical, +0.255 ns slow | `signoff` slack |
-| Mode func | setup and hold closed | setup +0.136 ns, hold +0.098 ns | `signoff` slack |
-| Mode shift | 25 MHz, setup and hold closed | setup +1.274 ns, hold +0.098 ns | `signoff` slack |
-| Mode capture | 25 MHz, setup and hold closed | setup +1.274 ns, hold +0.098 ns | `signoff` slack |
-| Mode mbist | 144 MHz, setup and hold closed | setup +0.136 ns, hold +0.098 ns | `signoff` slack |
-| Port budgets | samples in 2.8 ns, out 3.5 ns; ring 22 ns; TAP and scan 18 ns | every port timed against its budget in every mode and met; output hold at least +0.166 ns (fast); port register skew at most 0.234 ns on `clk` (limit 0.5 ns) | `signoff` slack, constrained, clocks |
-| Hold buffers | under 10% of cell area | 1.18% (1,042 cells, 17,015 um2) | `make check-layout` |
+| Hold | 50 ps uncertainty, slow and fast corners | +0.087 ns fast, +0.153 ns typical, +0.278 ns slow | `signoff` slack |
+| Mode func | setup and hold closed | setup +0.058 ns, hold +0.087 ns | `signoff` slack |
+| Mode shift | 25 MHz, setup and hold closed | setup +1.035 ns, hold +0.087 ns | `signoff` slack |
+| Mode capture | 25 MHz, setup and hold closed | setup +1.035 ns, hold +0.087 ns | `signoff` slack |
+| Mode mbist | 144 MHz, setup and hold closed | setup +0.058 ns, hold +0.087 ns | `signoff` slack |
+| Port budgets | samples in 2.8 ns, out 3.5 ns; ring 22 ns; TAP and scan 18 ns | every port timed against its budget in every mode and met; output hold at least +0.165 ns (fast); port register skew at most 0.213 ns on `clk` (limit 0.5 ns) | `signoff` slack, constrained, clocks |
+| Hold buffers | under 10% of cell area | 1.20% (1,042 cells, 17,015 um2) | `make check-layout` |
 | Outline | rectangle, 5:1, fixed at RTL freeze | 4,592.70 x 918.54 um (4.219 mm2), unchanged since freeze | `signoff` goals; `make check-floorplan` |
-| Utilization | 52% | 53.09% of the core, cells and macros: over the own check's one point, open | `signoff` placement; `make check-floorplan` |
+| Utilization | 52% | 52.7% of the core, cells (1,421,278 um2) and macros | `signoff` placement; `make check-floorplan` |
 | Edges | samples, ring, TAP, scan in on the west; samples, ring, scan out on the east | in the order of `flow/pins.tcl`, none north or south | `make check-floorplan` |
 | Layers | Metal1 to TopMetal1; TopMetal2 left to the chip | no wire, pin or strap on TopMetal2 | `signoff` routing; `make check-floorplan` |
 | Supply taps | five TopMetal2 taps per rail along the length | five sources per rail, each on the rail's TopMetal1 strap nearest to x = (2k + 1)L/10, given to the IR check | `make check-layout`; `signoff` ir |
-| IR drop | static, under 2% per rail at 1.25 times full load | 0.77% (9.3 mV) on VSS, 0.76% on VDD, against 1.6% at the workload's power | `signoff` ir |
+| IR drop | static, under 2% per rail at 1.25 times full load | 0.77% (9.2 mV) on VSS, 0.75% on VDD, against 1.6% at the workload's power | `signoff` ir |
 | Latency | constant, at most 2,600 cycles | 2,251 cycles in every run, spread 0 | `signoff` bench (twelve runs) |
 | Throughput | one sample in six cycles, in and out | 6.0 cycles, every output interval 6 | `signoff` bench, run `workload` |
 | Tracker correction | within 18 cycles of the integrator dump | at most 18 cycles, held by an assertion in `chirp_tracker` in every bench run; the workload's fast chirp tracked bit-exactly | `signoff` bench |
@@ -45,19 +47,19 @@ The figures are from run `rel12`: its whole `signoff run --record` and the proje
 | Coverage | 90% of lines and branches | 99.6% lines, 92.7% branches | `signoff` coverage |
 | Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30 and 17 of 20 by the design's own testbench; 28 and 18 with the BIST fault testbench (`runs/mutants.rst`) | `signoff` mutants |
 | Cells | about 33,000 | 71,094 cells, buffers and ties aside, at `TRACKERS` = 2, the nearest of 2 to 4 | `signoff` size |
-| Power | (no target) | 170.5 mW at the workload; BIST 135.7 mW against the workload's 174.6 mW (typical) | `signoff` power; `make bist-power` |
+| Power | (no target) | 169.4 mW at the workload; BIST 135.5 mW against the workload's 173.5 mW (typical) | `signoff` power; `make bist-power` |
 
 ## Open and not run
 
-- Utilization is 53.09% of the core in run `rel12`, 0.09 points over the floorplan check's limit of 52% plus one point, about 3,700 um2 of cells. The rebuilt layout has 1,042 hold cells against 701 in release 1.1, and no step recovers area after the post-route repair. This is the open item in `signoff/pending`.
-- `make views` was not run on `rel12`'s layout, so no hand-off views of release 1.2 were written or read back.
-- `make signoff` in the clean clone was stopped at its `signoff run`, which held the testbench and documents of an earlier commit; the sign-off run of record ran from the working tree on the clone's layout (`runs/rel12.rst`).
-- The kit's extra DRC decks (wells, latch-up and others) are outside the sign-off tool's release scope for designs of over 10,000 cells and were not run on `rel12`. On run `fp10` they found nothing in decks 0, 1, 2, 3 and 5, and the latch-up deck had not finished after four hours on one thread. The density rules were not checked.
+- The area recovery costs setup slack: the worst path, an SRAM read from `in_bank_0`, has +0.058 ns, against +0.136 ns in release 1.2. Which resized cells lie on it was not traced. With 1x buffers at single SRAM inputs, round 2's setup repair stopped with `GRT-0703` (`runs/rel13.rst`, try 1). The cause inside the router was not found, and the buffers stay 4x.
+- The kit's extra DRC decks (wells, latch-up and others) are outside the sign-off tool's release scope for designs of over 10,000 cells and were not run on `rel13`. On run `fp10` they found nothing in decks 0, 1, 2, 3 and 5, and the latch-up deck had not finished after four hours on one thread. The density rules were not checked.
+- `signoff run --release` was not run on `rel13`'s layout.
 - Six mutants of the sign-off draw survive the design's own testbench. Mutants 27 and 106 invert a BIST activity flag and are caught only by the BIST fault testbench, which a release does not count. For mutants 10, 26, 90 and 101 (two registers of the FFT arithmetic without reset, `u_notch_0.phase[8]` stuck at 0, `u_mbist.element[1]` inverted) no input can change a port, as `runs/mutants.rst` explains.
 - The timing models describe the functional mode only. The test modes must be timed flat on the hand-off netlist and SPEF (`doc/integration.rst`).
 - The base flow still places some read registers and BIST drivers far from their SRAM pins. The post-route repair buffers those pins, and a planned BIST broadcast tree along the strip was not built.
-- The crossing assertions in `rtl/toggle_crossing.v` and `rtl/jtag_tap.v` run in RTL simulation only, and the mutant runs leave them out. Zero-delay simulation cannot show a torn strobe at the ports, so the bench's port checks of the reset sweeps pass on the RTL before the change except at the new edge limits.
-- IDCODE still reads version 2 (0x25A17001), so a tester cannot tell release 1.2 from release 1.1.
+- The crossing assertions in `rtl/toggle_crossing.v` and `rtl/jtag_tap.v` run in RTL simulation only, the mutant runs leave them out, and they check nothing in scan mode. Zero-delay simulation cannot show a torn strobe at the ports, so the bench's port checks of the reset sweeps pass on the RTL before the change except at the new edge limits.
+- The scan-mode reset run places every `rst_n` fall 9 to 10 ns after a `ring_clk` edge. Its check that an access launched while `rst_n` is low is refused has not been seen to fail.
+- IDCODE still reads version 2 (0x25A17001), so a tester cannot tell releases 1.1 to 1.3 apart.
 
 ## Layout of the repository
 
