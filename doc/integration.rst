@@ -8,7 +8,7 @@ Views
 
 ``make views`` writes the hand-off views of the final layout into ``build/jacksnipe/handoff/``. They are built from the layout, never committed.
 
-Release 1.2 keeps the outline, the pins and their order, and the supply straps and taps of releases 1.0 and 1.1, so a chip floorplanned with either takes it without change. Its placement, netlist, SPEF, timing models and chain definition are new, because the layout was built again from the sources. It reads 0x25A17001 in IDCODE and has ``STATUS.INPUT_CLIPPED``, as release 1.1 does.
+Release 1.3 keeps the outline, the pins and their order, and the supply straps and taps of releases 1.0 to 1.2, so a chip floorplanned with any of them takes it without change. Against release 1.2 its chain definition is the same, and its netlist, SPEF and timing models are new, because the area recovery sized cells down and legalization moved some of them (3,025 cells changed in run ``rel13``). Against release 1.1 its placement and chain definition are new as well, because release 1.2's layout was built again from the sources. It reads 0x25A17001 in IDCODE and has ``STATUS.INPUT_CLIPPED``, as releases 1.1 and 1.2 do.
 
 =========================== =====================================================================
 File                        Contents

@@ -53,7 +53,6 @@ The figures are from run `rel13`: the whole `signoff run` of its `make signoff` 
 
 - The area recovery costs setup slack: the worst path, an SRAM read from `in_bank_0`, has +0.058 ns, against +0.136 ns in release 1.2. Which resized cells lie on it was not traced. With 1x buffers at single SRAM inputs, round 2's setup repair stopped with `GRT-0703` (`runs/rel13.rst`, try 1). The cause inside the router was not found, and the buffers stay 4x.
 - The kit's extra DRC decks (wells, latch-up and others) are outside the sign-off tool's release scope for designs of over 10,000 cells and were not run on `rel13`. On run `fp10` they found nothing in decks 0, 1, 2, 3 and 5, and the latch-up deck had not finished after four hours on one thread. The density rules were not checked.
-- `signoff run --release` was not run on `rel13`'s layout.
 - Six mutants of the sign-off draw survive the design's own testbench. Mutants 27 and 106 invert a BIST activity flag and are caught only by the BIST fault testbench, which a release does not count. For mutants 10, 26, 90 and 101 (two registers of the FFT arithmetic without reset, `u_notch_0.phase[8]` stuck at 0, `u_mbist.element[1]` inverted) no input can change a port, as `runs/mutants.rst` explains.
 - The timing models describe the functional mode only. The test modes must be timed flat on the hand-off netlist and SPEF (`doc/integration.rst`).
 - The base flow still places some read registers and BIST drivers far from their SRAM pins. The post-route repair buffers those pins, and a planned BIST broadcast tree along the strip was not built.
